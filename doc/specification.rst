@@ -1,0 +1,260 @@
+.. ============================================================================
+.. specification.rst
+.. Karaka-IPRED block specification
+.. ============================================================================
+
+==============================
+Karaka-IPRED specification
+==============================
+
+1 Design
+========
+
+Karaka-IPRED reconstructs intra-coded luma in each of the two decoder
+cores of an ECM-class decoder, between the dequantizer and the loop
+filters. It derives the prediction mode of each sub-partition (SP) from its
+reconstructed template, predicts it, adds the inverse-transformed residual
+and sends the reconstruction to the loop filter. The block is hardened flat
+as one level, ``ipred``, in ASAP7, with the core clock ``clk`` at 943 ps and
+the APB clock ``pclk`` at 10 ns. Ports, beats, registers and resets are
+specified in the interface document. The C model in ``model/`` is the
+reference, and the RTL matches it bit for bit.
+
+2 Coding units and sub-partitions
+=================================
+
+The block works on 64x64 pipeline units, which arrive in raster order of
+the picture. A CU is 4 to 32 samples in each dimension and lies inside its
+unit. A CU with intra sub-partitions (ISP) is split horizontally or
+vertically into two SPs when the split dimension is 8 and into four when it
+is 16 or 32, so every SP is at least 4 samples in each dimension. A CU
+without ISP is one SP. Within a unit the CUs arrive in decoding order and
+never overlap.
+
+3 Units and sizing
+==================
+
+The block has five units. The sizing parameter ``LANES`` (package
+``ipred_pkg``) is the number of samples predicted and reconstructed per
+cycle.
+
+==========  =====================================================  ===========================
+Instance    Function                                               Size
+==========  =====================================================  ===========================
+``u_seq``   Parser, SP scheduling, line-buffer client, sample      Control
+            output, APB registers and clock-domain crossings
+``u_tce``   Template prediction, SATD, ranking, fusion weights     max(24, 3 LANES) filter lanes
+``u_apred`` Reference array, SP prediction, fusion                 2 LANES filter lanes
+``u_itx``   Two-stage inverse transform                            max(32, 4 LANES) multipliers a stage
+``u_recon`` Residual buffer, clipped adders, banks, edge           LANES adders
+            write-back
+==========  =====================================================  ===========================
+
+4 Algorithm
+===========
+
+4.1 Reference lines
+-------------------
+
+Positions (x, y) are relative to the unit's top-left sample. rec(x, y) is
+the reconstructed sample there, and its availability follows the interface
+document, section 4.
+
+A block at (bx, by) of size bw x bh has a reference line at each distance
+d from 1 to 3. With L = bw + bh + 4, the line has a corner
+K = rec(bx - d, by - d), a row part R[i] = rec(bx - d + i, by - d) and a
+column part C[j] = rec(bx - d, by - d + j), for i and j from 1 to L. R[0]
+and C[0] both denote the corner.
+
+Unavailable samples are substituted per line, as the standard does. The
+2L + 1 samples are taken in the order C[L], C[L-1], ..., C[1], K, R[1],
+..., R[L]. If none is available, every sample is 512. Otherwise an
+unavailable first sample takes the value of the first available sample in
+that order, and every later unavailable sample takes the value of the one
+before it.
+
+4.2 Angular prediction
+----------------------
+
+A sample at offset (u, v) from the top-left of a block (u to the right, v
+downwards) is predicted under mode m from a substituted line (R, C) as
+follows.
+
+1. For m >= 34 the main line is R and the side line C, with a = u and
+   b = v. For m < 34 the main line is C and the side line R, with a = v and
+   b = u.
+2. A is the angle of m from the table below. pos = (b + 1) A,
+   idx = pos >> 5 (arithmetic) and f = pos & 31.
+3. The extended reference is ref[k] = main[k] for k >= 0 (ref[0] is the
+   corner). For k < 0, ref[k] = side[min(((-k) V + 256) >> 9, L)] with
+   V = (16384 + (|A| >> 1)) / |A| (integer division). Only negative angles
+   reach k < 0.
+4. P = clip(0, 1023, (F[f][0] ref[a+idx] + F[f][1] ref[a+idx+1] +
+   F[f][2] ref[a+idx+2] + F[f][3] ref[a+idx+3] + 32) >> 6).
+
+The angles of modes 2 to 66 are, in order: 32, 29, 26, 23, 20, 18, 16, 14,
+12, 10, 8, 6, 4, 3, 2, 1, 0 (mode 18), -1, -2, -3, -4, -6, -8, -10, -12,
+-14, -16, -18, -20, -23, -26, -29, -32 (mode 34), -29, -26, -23, -20, -18,
+-16, -14, -12, -10, -8, -6, -4, -3, -2, -1, 0 (mode 50), 1, 2, 3, 4, 6, 8,
+10, 12, 14, 16, 18, 20, 23, 26, 29, 32 (mode 66). These are the standard's
+intraPredAngle values (ITU-T H.266, section 8.4.5.2.13).
+
+F is the standard's sharp 4-tap interpolation filter (ITU-T H.266, table
+of fC coefficients), used at every mode and size without smoothing or
+wide-angle remapping. Its 32 phases f = 0 to 31 are:
+
+==  =================  ==  =================
+f   F[f][0..3]         f   F[f][0..3]
+==  =================  ==  =================
+0   0, 64, 0, 0        16  -4, 36, 36, -4
+1   -1, 63, 2, 0       17  -4, 33, 39, -4
+2   -2, 62, 4, 0       18  -4, 30, 42, -4
+3   -2, 60, 7, -1      19  -4, 29, 44, -5
+4   -2, 58, 10, -2     20  -4, 28, 46, -6
+5   -3, 57, 12, -2     21  -3, 24, 49, -6
+6   -4, 56, 14, -2     22  -2, 20, 52, -6
+7   -4, 55, 15, -2     23  -2, 18, 53, -5
+8   -4, 54, 16, -2     24  -2, 16, 54, -4
+9   -5, 53, 18, -2     25  -2, 15, 55, -4
+10  -6, 52, 20, -2     26  -2, 14, 56, -4
+11  -6, 49, 24, -3     27  -2, 12, 57, -3
+12  -6, 46, 28, -4     28  -2, 10, 58, -2
+13  -5, 44, 29, -4     29  -1, 7, 60, -2
+14  -4, 42, 30, -4     30  0, 4, 62, -2
+15  -4, 39, 33, -4     31  0, 2, 63, -1
+==  =================  ==  =================
+
+The indexes stay within the line: a + idx + 3 <= L and, for negative
+angles, k >= -L.
+
+4.3 Template cost
+-----------------
+
+The template of an SP at (bx, by), bw x bh, is the two rows above it
+(y = by - 2 and by - 1, x = bx to bx + bw - 1) and the two columns to its
+left (x = bx - 2 and bx - 1, y = by to by + bh - 1). Each template sample is
+predicted under each of the six candidate modes by section 4.2 from the
+substituted lines at distance 3, as the block at (bx - 2, by - 2) of size
+bw x bh would be, but with L = bw + bh + 4 of the SP. That is, the above
+template sample (x, y) has u = x - bx + 2 and v = y - by + 2, and the left
+one likewise.
+
+The above template is cut into 2x4 blocks (two rows, four columns, at
+x = bx + 4n) and the left template into 4x2 blocks (four rows at
+y = by + 4n, two columns). A block is left out of the cost when its samples
+are not available. The cost of a candidate is the sum over the remaining
+blocks of the absolute values of the Hadamard transform of the difference
+D = rec - pred. For a 2x4 block the transform is H2 D H4 and for a 4x2 block
+H4 D H2, with H2 = [[1, 1], [1, -1]] and
+H4 = [[1, 1, 1, 1], [1, -1, 1, -1], [1, 1, -1, -1], [1, -1, -1, 1]],
+without normalization.
+
+4.4 Ranking and fusion
+----------------------
+
+The two lowest costs C1 <= C2 select modes M1 and M2. A tie goes to the
+lower candidate index. When C1 + C2 > 0 and C2 < 2 C1, the SP is the
+fusion (w1 P1 + w2 P2 + 32) >> 6 of the predictions under M1 and M2, with
+w1 = (64 C2 + (C1 + C2) / 2) / (C1 + C2) (integer division) and
+w2 = 64 - w1. Otherwise M1 alone predicts it. With no template block left,
+every cost is zero and candidate 0 alone predicts the SP.
+
+The SP is predicted by section 4.2 from its substituted lines at distance
+1, with u from 0 to bw - 1 and v from 0 to bh - 1.
+
+4.5 Inverse transform
+---------------------
+
+The transform of an SP is bw points wide and bh points high, with the
+horizontal type ``trh`` and the vertical type ``trv``. For an N-point type
+with matrix M[k][n] (basis k, sample n), the inverse of a vector c is
+x[n] = sum over k of M[k][n] c[k].
+
+1. Vertical: each column of the coefficient block is inverted with the
+   bh-point matrix of ``trv``. Each result is g = clip16((x + 64) >> 7).
+2. Horizontal: each row of g is inverted with the bw-point matrix of
+   ``trh``. Each result is the residual clip16((x + 512) >> 10).
+
+clip16 clips to -32768 to 32767. The matrices are the standard's 8-bit
+integer matrices (ITU-T H.266, section 8.7.4.5).
+
+DCT-II: M[k][n] = T(j) with j = (k (2n + 1) (32 / N)) mod 128, where
+T(j) = c[j] for j <= 32, -c[64 - j] for j <= 64, -c[j - 64] for j <= 96
+and c[128 - j] otherwise, and c[0..32] = 64, 90, 90, 90, 89, 88, 87, 85,
+83, 82, 80, 78, 75, 73, 70, 67, 64, 61, 57, 54, 50, 46, 43, 38, 36, 31, 25,
+22, 18, 13, 9, 4, 0.
+
+DST-VII: with P = 2N + 1 and a = ((2k + 1)(n + 1)) mod 2P, M[k][n] is 0
+for a = 0 or a = P, s(a) for a < P and -s(a - P) otherwise, where
+s(i) = v[i] for i <= N and v[P - i] for i > N. The values v[1..N] are:
+
+- N = 4: 29, 55, 74, 84
+- N = 8: 17, 32, 46, 60, 71, 78, 85, 86
+- N = 16: 8, 17, 25, 33, 40, 48, 55, 62, 68, 73, 77, 81, 85, 87, 88, 88
+- N = 32: 4, 9, 13, 17, 21, 26, 30, 34, 38, 42, 46, 50, 53, 56, 60, 63,
+  66, 68, 72, 74, 77, 78, 80, 82, 84, 85, 86, 88, 88, 89, 90, 90
+
+DCT-VIII: M8[k][n] = (-1)^k M7[k][N - 1 - n], from the DST-VII matrix M7.
+
+4.6 Reconstruction
+------------------
+
+Each sample is clip(0, 1023, pred + residual). The reconstruction is
+written to the unit's banks, and the columns 61 to 63 of the unit are kept
+as the next unit's left template columns.
+
+5 Internal interfaces
+=====================
+
+All units run on ``clk`` and reset synchronously on ``rst``, the
+synchronized core reset, active high. Every link below is valid/ready
+unless marked as a pulse. The SP descriptor ``sp_desc_t`` of package
+``ipred_pkg`` holds the fields given in the following table, most
+significant first.
+
+================  =====  ========================================================
+Field             Bits   Meaning
+================  =====  ========================================================
+``unit_first``    1      First SP of a unit; the context fields below are valid
+``ux_lsb``        1      Bit 0 of the unit column, for the above-line slot map
+``av_above_left`` 1      Effective availability (interface, section 4)
+``av_above``      1
+``av_above_right``1
+``av_left``       1
+``x4``            4      SP left edge / 4, within the unit
+``y4``            4      SP top edge / 4
+``log2w``         2      SP width 4 << log2w
+``log2h``         2      SP height 4 << log2h
+``modes``         42     Six candidate modes, 7 bits each, candidate 0 lowest
+``cu_last``       1      Last SP of its CU
+``unit_last``     1      Last SP of the CU flagged ``last``
+================  =====  ========================================================
+
+The links between the units are given in the following table.
+
+=====================  ==========  ============================================================
+Link                   From, to    Signals and meaning
+=====================  ==========  ============================================================
+SP descriptors         seq, apred  ``sp_valid``, ``sp_ready``, ``sp_desc``. One per SP, in order.
+                                   The sequencer holds a descriptor back until the rules of the
+                                   interface document, section 7, allow the SP to start
+Transform input        seq, itx    ``tx_valid``, ``tx_ready``, ``tx_data[127:0]`` (eight
+                                   coefficients in raster order), ``tx_first`` (first beat of
+                                   an SP), ``tx_log2w``, ``tx_log2h``, ``tx_trh``, ``tx_trv``
+                                   (held for the whole SP)
+Residuals              itx, recon  ``rs_valid``, ``rs_ready``, ``rs_data[127:0]`` (eight 16-bit
+                                   residuals in raster order of the SP), ``rs_last``
+SP done                recon, seq  ``done_valid`` (pulse), ``done_desc``: the SP's last samples
+                                   are in the banks
+Bank read              seq, recon  ``bk_rd_valid``, ``bk_rd_ready``, ``bk_rd_x4[3:0]``,
+                                   ``bk_rd_y[5:0]``; response ``bk_rsp_valid`` (pulse),
+                                   ``bk_rsp_data[39:0]``, four samples from the left, in
+                                   request order, no back-pressure
+Above-line write       seq, apred  ``ta_wr_valid``, ``ta_wr_ready``, ``ta_wr_addr[6:0]``
+                                   ({line, column / 4 mod 32}), ``ta_wr_data[39:0]``
+=====================  ==========  ============================================================
+
+The sequencer keeps the number of SPs between descriptor and sent sample
+beats within its own queue depth, so ``done_valid`` needs no back-pressure.
+The registers that the bit-slice placement handles carry the prefix
+``slice_`` and are indexed by lane, then by bit.

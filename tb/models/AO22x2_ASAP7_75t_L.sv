@@ -1,0 +1,16 @@
+// ============================================================================
+// AO22x2_ASAP7_75t_L.sv
+// Behavioural model of the kit AND-OR cell
+// ============================================================================
+
+module AO22x2_ASAP7_75t_L (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
