@@ -181,7 +181,10 @@ Because every unit reads only columns to the right of those written back so
 far in its row, the result does not depend on the order of the read and
 write commands that the block issues. The unit's reads are issued only once
 the previous unit's last SP has been reconstructed, and its first SP starts
-only once all read data has arrived. A response beat with no read
+only once all read data has arrived. A unit that is not held-over issues
+its reads only after the previous unit's write-back has been accepted,
+because at a row start of a picture two units wide its above-right columns
+are the previous unit's bottom rows. A response beat with no read
 outstanding is dropped and sets error LB.
 
 4 Availability of neighbours
@@ -201,8 +204,11 @@ Left, rows 4j..    ``avail_left`` and the previous unit reconstructed the 4x4 bl
 4j+3               column 15, row j (never after a reset)
 =================  ================================  ================================
 
-Inside the unit, a sample is available when its 4x4 block has been
-reconstructed by an earlier SP of the unit. Samples right of the unit at
+The above-left availability of a held-over unit is the previous unit's
+effective above availability, and the header's ``avail_above_left`` bit is
+not used. Inside the unit, a sample is available when its 4x4 block has
+been reconstructed by an earlier SP of the unit. A template block of the
+cost counts only when all eight of its samples are available. Samples right of the unit at
 rows 0 to 63, and below the unit, are never available.
 
 5 Registers
@@ -261,6 +267,16 @@ Unit header while a unit is open (its CU       The open unit ends without an ``e
 with ``last`` has not arrived)                 written back, then the header is taken
 Line-buffer response with no read outstanding  Beat dropped                                       LB
 =============================================  =================================================  ======
+
+Beats of every kind, malformed kinds included, that arrive after a reset
+before the first unit header are dropped without an error. A CU header that
+arrives while no unit is open (after the CU flagged ``last``) is dropped
+with error CU. The coefficient beats after a dropped CU header are dropped
+without error EXTRA. A short CU is completed with zeros before the new
+header is examined. It gets its ``eoc`` flag and counts in CUS, and if it
+carries ``last`` its unit ends normally. A unit ended by error UNIT is
+written back, counts in UNITS, and is the previous unit of the next one for
+the held-over reads and the left availability.
 
 While CTRL.ENABLE is low the parser accepts no unit header. Beats of the
 open unit are still accepted and the unit finishes normally. Clearing

@@ -29,7 +29,10 @@ unit. A CU with intra sub-partitions (ISP) is split horizontally or
 vertically into two SPs when the split dimension is 8 and into four when it
 is 16 or 32, so every SP is at least 4 samples in each dimension. A CU
 without ISP is one SP. Within a unit the CUs arrive in decoding order and
-never overlap.
+never overlap. The block supports coding tree units of 64x64 only, so each
+unit lies to the right of the previous one or starts a new unit row. Coding
+tree units of 128x128, whose 64x64 units arrive in Z order, are not
+supported (design review, S1).
 
 3 Units and sizing
 ==================
@@ -192,7 +195,7 @@ s(i) = v[i] for i <= N and v[P - i] for i > N. The values v[1..N] are:
 - N = 8: 17, 32, 46, 60, 71, 78, 85, 86
 - N = 16: 8, 17, 25, 33, 40, 48, 55, 62, 68, 73, 77, 81, 85, 87, 88, 88
 - N = 32: 4, 9, 13, 17, 21, 26, 30, 34, 38, 42, 46, 50, 53, 56, 60, 63,
-  66, 68, 72, 74, 77, 78, 80, 82, 84, 85, 86, 88, 88, 89, 90, 90
+  66, 68, 72, 74, 77, 78, 80, 82, 84, 85, 86, 87, 88, 89, 90, 90
 
 DCT-VIII: M8[k][n] = (-1)^k M7[k][N - 1 - n], from the DST-VII matrix M7.
 
@@ -258,3 +261,95 @@ The sequencer keeps the number of SPs between descriptor and sent sample
 beats within its own queue depth, so ``done_valid`` needs no back-pressure.
 The registers that the bit-slice placement handles carry the prefix
 ``slice_`` and are indexed by lane, then by bit.
+
+6 Throughput
+============
+
+6.1 Sub-partition loop
+----------------------
+
+The throughput of ISP CUs is set by the sub-partition loop. It runs from the
+last reconstructed samples of one SP through the reference array, template
+prediction, SATD, ranking, fusion weights, prediction and the clipped add
+of the next SP's first samples. It is bounded at 28 cycles from one SP's
+last sample group leaving the adder to the next SP's first group leaving
+it, across CU boundaries too. A 16x16 CU split into four 16x4 SPs then
+takes at most 4 (28 + 64 / LANES) cycles, 144 at eight lanes.
+
+Template samples are predicted as soon as their reference samples are in
+the reference array, while the previous SP is still being reconstructed.
+Only the template samples that need its last rows or columns remain inside
+the loop. The worst case is a 32x4 SP. Its template of 72 samples can be
+predicted once the previous SP's second row is written, 8 cycles before its
+last group, so its 432 sample-modes at 24 filter lanes end 12 cycles after
+that group. The budget at eight lanes is given in the following table.
+
+==========================================  ===========================
+Loop step (32x4 SPs, eight lanes)           Cycles after the last group
+==========================================  ===========================
+Edge write into the reference array         1
+Template prediction tail                    12
+SATD accumulation                           2
+Ranking of six costs                        1
+Fusion weight division                      3
+First-row prediction                        4
+Clipped add                                 1
+Total, against 28                           24
+==========================================  ===========================
+
+6.2 Transform rate
+------------------
+
+A 16x4 SP needs 16 x 4 x 4 = 256 multiply-accumulates in the vertical stage
+and 4 x 16 x 16 = 1,024 in the horizontal stage, and a 4x16 SP the reverse.
+With max(32, 4 LANES) multipliers a stage, 1,024 multiply-accumulates take
+32 cycles at 4 and 8 lanes and 22 at 12 lanes, within the SP period
+28 + 64 / LANES of 44, 36 and 34 cycles. The two stages work on different
+SPs through the ping-pong transpose buffer. CUs with 16- or 32-point
+transforms in both directions are limited by the transform, about 1,024
+cycles a stage for 32x32, and no target covers them.
+
+6.3 Residual buffer
+-------------------
+
+The residual buffer holds two SPs of 64 samples. An SP of up to 64 samples
+starts only when its residuals are complete and the rules of the interface
+document, section 7, allow it, so it never stalls inside. A larger SP
+starts with its first 64 residuals and may wait at row boundaries, because
+the transform sets the pace there.
+
+7 Memories
+==========
+
+The ten macros are the kit's single-port RAMs behind the wrappers
+``sram_256x64`` and ``sram_128x64``. Their read data arrives 218 ps after
+the clock on a typical-only view, so every macro output is registered
+before any logic and every macro input comes from a register. Figures that
+rest on these views are estimates. The memories are given in the following
+table.
+
+==================  ================  =====================================  =========================================
+Instances           Macro             Contents                               Organisation
+==================  ================  =====================================  =========================================
+``u_rbank[0..3]``   fakeram_256x64    Reconstruction of the current unit     4 samples of a row a word, 16-bit fields.
+                                                                             Bank (x[3:2] + y[1:0]) mod 4,
+                                                                             address 4y + x[5:4]
+``u_tmpl_above``    fakeram7_128x64   Three lines above the unit             Word {line, column / 4 mod 32}, circular
+                                                                             over 128 columns, x = -4 to 127 in use
+``u_tmpl_left``     fakeram7_128x64   Three columns left of the unit         Two halves of 64 words, one word a row,
+                                                                             one half for the current unit and one
+                                                                             being written for the next
+``u_xpose[0..3]``   fakeram7_128x64   Coefficients and first-stage results   Two halves of two macros, 1,024 16-bit
+                                                                             values each, used in turn by the stages
+==================  ================  =====================================  =========================================
+
+The banks give 16 samples a cycle. Because the bank is skewed by row, a
+16-sample row and four rows of a 4-wide column each fall in four different
+banks. Reconstruction takes LANES samples a cycle, at most three words at
+twelve lanes, and output, write-back and reference reads take the free
+banks. The 64-bit words leave 24 bits unused, which are written as zero.
+
+The above-line macro holds 96 of its 128 words. A held-over unit finds its
+above-left corner and above line in the copy that the previous unit read
+as its above-right, so each unit reads at most 64 new columns a line, and no
+read ever follows a write-back of the same columns in one unit row.
