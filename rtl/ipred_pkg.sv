@@ -5,11 +5,12 @@
 
 package ipred_pkg;
 
-  // Sizing
+  // Sizing. LANES is a multiple of 4 from 4 to 12; the first synthesis set it
+  // to 4, the setting nearest the planned cell count.
 `ifdef IPRED_LANES
   localparam int LANES = `IPRED_LANES;
 `else
-  localparam int LANES = 8;
+  localparam int LANES = 4;
 `endif
   localparam int TCE_LANES = (3 * LANES > 24) ? 3 * LANES : 24;
   localparam int ITX_MULTS = (4 * LANES > 32) ? 4 * LANES : 32;

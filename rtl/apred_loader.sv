@@ -1,0 +1,870 @@
+// ============================================================================
+// apred_loader.sv
+// Reference loader: reads, capture and the per-SP handshakes
+// ============================================================================
+
+module apred_loader
+  import ipred_pkg::*;
+#(
+  parameter int SEGS = 2
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+
+  // SP descriptors
+  input  logic                       sp_valid,
+  output logic                       sp_ready,
+  input  sp_desc_t                   sp_desc,
+
+  // SP in the reference array
+  output sp_desc_t                   cur_desc,
+  output logic [1:0]                 cur_tag,
+  output logic [6:0]                 cur_length,
+  output logic [17:0]                avail_row,
+  output logic [17:0]                avail_col,
+
+  // Bank reads, one per bank, data three cycles after the grant
+  output logic [3:0]                 rf_rd_valid,
+  output logic [3:0][7:0]            rf_rd_addr,
+  input  logic [3:0]                 rf_rd_grant,
+  input  logic [3:0]                 rf_rsp_valid,
+  input  logic [3:0][39:0]           rf_rsp_data,
+
+  // Template memory reads, data three cycles after the request
+  output logic                       above_read,
+  output logic [6:0]                 above_addr,
+  input  logic [39:0]                above_data,
+  output logic                       left_read,
+  output logic [6:0]                 left_addr,
+  input  logic [63:0]                left_data,
+  output logic                       left_half,
+
+  // Groups at the fusion output and at the adders
+  input  logic                       pr_valid,
+  input  logic                       pr_first,
+  input  logic                       pr_last,
+  input  logic [1:0]                 pr_tag,
+  input  logic                       rc_valid,
+  input  logic [SEGS-1:0]            rc_seg_valid,
+  input  logic [SEGS-1:0][3:0]       rc_seg_x4,
+  input  logic [SEGS-1:0][5:0]       rc_seg_y,
+  input  logic [LANES-1:0][9:0]      rc_sample,
+
+  // Predictor
+  input  logic [2:0]                 stage_valid,
+  input  logic [2:0][1:0]            stage_tag,
+  input  logic [SEGS-1:0]            window_seg_valid,
+  input  logic [SEGS-1:0][3:0]       window_x4,
+  input  logic [SEGS-1:0][5:0]       window_y,
+  input  logic                       copy_free,
+  input  logic                       rank_free,
+  output logic                       copy,
+  output logic                       copy_waited,
+
+  // Words for the reference array, one per bank slot
+  output logic [3:0]                 event_valid,
+  output logic [3:0][5:0]            event_x4,
+  output logic [3:0][7:0]            event_y,
+  output logic [3:0][3:0][9:0]       event_data,
+
+  // Columns kept from the SP above
+  output logic                       shift_col,
+
+  // Substitution
+  output logic                       subst_start,
+  output logic                       subst_start_line,
+  input  logic                       subst_done,
+
+  // Template cost engine
+  output logic                       tc_start
+);
+
+  // ==========================================================================
+  // Descriptor and context
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PREP,
+    LOAD
+  } state_t;
+
+  state_t     state;
+  logic       accept;
+  logic       ux_lsb;
+  logic       need_any;
+  logic       corner_copy;
+  logic [1:0] copy_line;
+  logic [6:0] left_pair;
+
+  assign sp_ready = (state == IDLE);
+  assign accept   = sp_valid && sp_ready;
+
+  apred_ctx u_ctx (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .accept    (accept),
+    .desc      (sp_desc),
+    .avail_row (avail_row),
+    .avail_col (avail_col),
+    .left_half (left_half),
+    .ux_lsb    (ux_lsb)
+  );
+
+  logic [3:0] width4;
+  logic [3:0] height4;
+  logic [3:0] prev_x4;
+  logic [3:0] prev_y4;
+  logic [3:0] prev_width4;
+  logic [3:0] prev_height4;
+  logic [1:0] prev_tag;
+  logic       prev_same_unit;
+  logic       have_sp;
+
+  assign width4     = 4'd1 << cur_desc.log2w;
+  assign height4    = 4'd1 << cur_desc.log2h;
+  assign cur_length = {1'b0, width4, 2'b00} + {1'b0, height4, 2'b00} + 7'd4;
+
+  // Groups of earlier SPs at the adders, and the previous SP's progress
+  logic       a_valid;
+  logic       a_first;
+  logic       a_last;
+  logic [1:0] a_tag;
+  logic [1:0] started_tag;
+  logic [1:0] finished_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_valid      <= 1'b0;
+      a_first      <= 1'b0;
+      a_last       <= 1'b0;
+      a_tag        <= '0;
+      started_tag  <= 2'd3;
+      finished_tag <= 2'd3;
+    end else begin
+      a_valid <= pr_valid;
+      a_first <= pr_valid && pr_first;
+      a_last  <= pr_valid && pr_last;
+      a_tag   <= pr_tag;
+      if (a_valid && a_first) begin
+        started_tag <= a_tag;
+      end
+      if (a_valid && a_last) begin
+        finished_tag <= a_tag;
+      end
+    end
+  end
+
+  // Words of the previous SP are captured from the adders when none of its
+  // groups has reached them before this SP was accepted; otherwise they are
+  // read once the previous SP is in the banks
+  logic capture_mode;
+  logic prev_complete;
+  logic shifted;
+  logic idle_waited;
+
+  // An SP of one block row right below the previous one, of the same shape,
+  // keeps the previous column words one block higher and reads only the
+  // new rows at the far end, and the corner block again for its rows
+  assign shift_col = accept && have_sp && !sp_desc.unit_first && (sp_desc.x4 == cur_desc.x4)
+                  && (sp_desc.log2w == cur_desc.log2w) && (sp_desc.log2h == cur_desc.log2h)
+                  && (cur_desc.log2h == 2'd0) && (sp_desc.y4 == cur_desc.y4 + 4'd1);
+
+  assign prev_complete = !prev_same_unit || (finished_tag == prev_tag);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state          <= IDLE;
+      cur_desc       <= '0;
+      cur_tag        <= '0;
+      have_sp        <= 1'b0;
+      prev_x4        <= '0;
+      prev_y4        <= '0;
+      prev_width4    <= '0;
+      prev_height4   <= '0;
+      prev_tag       <= '0;
+      prev_same_unit <= 1'b0;
+      capture_mode   <= 1'b0;
+      shifted        <= 1'b0;
+      idle_waited    <= 1'b0;
+      copy_waited    <= 1'b0;
+    end else begin
+      // The loop bound does not hold for an SP whose descriptor came later
+      // than the loader could take it
+      if (accept) begin
+        idle_waited <= 1'b0;
+        copy_waited <= idle_waited;
+      end else if (sp_ready && !sp_valid) begin
+        idle_waited <= 1'b1;
+      end
+
+      if (accept) begin
+        shifted        <= shift_col;
+        cur_desc       <= sp_desc;
+        cur_tag        <= cur_tag + 2'd1;
+        have_sp        <= 1'b1;
+        prev_x4        <= cur_desc.x4;
+        prev_y4        <= cur_desc.y4;
+        prev_width4    <= width4;
+        prev_height4   <= height4;
+        prev_tag       <= cur_tag;
+        prev_same_unit <= have_sp && !sp_desc.unit_first;
+        capture_mode   <= have_sp && !sp_desc.unit_first && (started_tag != cur_tag)
+                       && !(a_valid && a_first && (a_tag == cur_tag));
+      end
+
+      unique case (state)
+        IDLE:    state <= accept ? PREP : IDLE;
+        PREP:    state <= LOAD;
+        default: state <= copy ? IDLE : LOAD;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Words to read
+  // ==========================================================================
+
+  // Column word e is (x4 - 1, 4 y4 - 4 + e) and serves all three columns;
+  // row word g of line d is (x4 - 1 + g, 4 y4 - d). Group 0 of the rows is
+  // the corner block and comes with column words 1 to 3.
+  logic signed [6:0] left_x4;
+  logic signed [7:0] top_y;
+  logic [17:0]       prev_col;
+  logic [17:0]       prev_row;
+  logic [4:0]        row1_top;
+  logic [4:0]        row3_top;
+
+  assign left_x4  = $signed({3'b000, cur_desc.x4}) - 7'sd1;
+  assign top_y    = $signed({2'b00, cur_desc.y4, 2'b00});
+  assign row1_top = 5'((cur_length + 7'd3) >> 2);
+  assign row3_top = 5'((cur_length + 7'd1) >> 2);
+
+  always_comb begin
+    for (int q = 0; q < 18; q++) begin
+      logic signed [6:0] block_y;
+      block_y     = $signed({3'b000, cur_desc.y4}) - 7'sd1 + 7'(q);
+      prev_col[q] = capture_mode
+                 && (left_x4 >= $signed({3'b000, prev_x4}))
+                 && (left_x4 < $signed({3'b000, prev_x4}) + $signed({3'b000, prev_width4}))
+                 && (block_y >= $signed({3'b000, prev_y4}))
+                 && (block_y < $signed({3'b000, prev_y4}) + $signed({3'b000, prev_height4}));
+    end
+    for (int g = 0; g < 18; g++) begin
+      logic signed [6:0] block_x;
+      block_x     = left_x4 + 7'(g);
+      prev_row[g] = capture_mode
+                 && (block_x >= $signed({3'b000, prev_x4}))
+                 && (block_x < $signed({3'b000, prev_x4}) + $signed({3'b000, prev_width4}))
+                 && ($signed({3'b000, cur_desc.y4}) - 7'sd1 >= $signed({3'b000, prev_y4}))
+                 && ($signed({3'b000, cur_desc.y4}) - 7'sd1 < $signed({3'b000, prev_y4}) + $signed({3'b000, prev_height4}));
+    end
+  end
+
+  // Pending words, cleared as they are issued
+  logic [71:0]      col_need;
+  logic [3:1][17:0] row_need;
+  logic [71:0]      col_issue;
+  logic [3:1][17:0] row_issue;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      col_need <= '0;
+      row_need <= '0;
+    end else if (state == PREP) begin
+      for (int e = 0; e < 72; e++) begin
+        col_need[e] <= (e >= 1) && (7'(e) <= cur_length + 7'd3) && avail_col[e / 4] && !prev_col[e / 4]
+                    && !(shifted && (e >= 4) && (7'(e) < cur_length));
+      end
+      for (int g = 0; g < 18; g++) begin
+        row_need[1][g] <= (g >= 1) && (5'(g) <= row1_top) && avail_row[g] && !prev_row[g];
+        row_need[2][g] <= (g >= 1) && (5'(g) <= {1'b0, width4}) && avail_row[g] && !prev_row[g];
+        row_need[3][g] <= (g >= 1) && (5'(g) <= row3_top) && avail_row[g] && !prev_row[g];
+      end
+    end else begin
+      col_need <= col_need & ~col_issue;
+      row_need <= row_need & ~row_issue;
+    end
+  end
+
+  // ==========================================================================
+  // Issue
+  // ==========================================================================
+
+  // Each slot takes its own oldest pending word: column words first, which
+  // serve all three columns, then rows at distance 3, 2 and 1. A word at
+  // (x4, y) is in slot (x4 + y) mod 4, which is also its bank. Column words
+  // left of the unit come two rows at a time from the left-column memory,
+  // on a channel of their own.
+  logic [71:0] left_entry;
+
+  always_comb begin
+    for (int e = 0; e < 72; e++) begin
+      left_entry[e] = (left_x4 < 0) && ((top_y - 8'sd4 + 8'(e)) >= 0);
+    end
+  end
+
+  logic [3:0]       slot_any;
+  logic [3:0][1:0]  slot_line;
+  logic [3:0][6:0]  slot_index;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] residue;
+      slot_any[b]   = 1'b0;
+      slot_line[b]  = 2'd0;
+      slot_index[b] = '0;
+      for (int d = 1; d <= 3; d++) begin
+        residue = 2'(b) - left_x4[1:0] + 2'(d);
+        for (int k = 4; k >= 0; k--) begin
+          if (((4 * k + 32'(residue)) < 18) && row_need[d][5'(4 * k + 32'(residue))]) begin
+            slot_any[b]   = 1'b1;
+            slot_line[b]  = 2'(d);
+            slot_index[b] = 7'(4 * k + 32'(residue));
+          end
+        end
+      end
+      residue = 2'(b) - left_x4[1:0];
+      for (int q = 17; q >= 0; q--) begin
+        if (col_need[{5'(q), residue}] && !left_entry[{5'(q), residue}]) begin
+          slot_any[b]   = 1'b1;
+          slot_line[b]  = 2'd0;
+          slot_index[b] = {5'(q), residue};
+        end
+      end
+    end
+  end
+
+  // Bank reads wait while groups of SPs older than the previous one are
+  // still on their way to the banks, and, without capture, for the whole
+  // previous SP
+  logic older_in_flight;
+  logic bank_ok;
+
+  always_comb begin
+    older_in_flight = (a_valid && (a_tag != prev_tag)) || (pr_valid && (pr_tag != prev_tag));
+    for (int i = 0; i < 3; i++) begin
+      if (stage_valid[i] && (stage_tag[i] != prev_tag)) begin
+        older_in_flight = 1'b1;
+      end
+    end
+  end
+
+  assign bank_ok = (state == LOAD) && !older_in_flight && (capture_mode || prev_complete);
+
+  // Above-line words of line 0 come through the left-column memory
+  typedef enum logic [2:0] {
+    FROM_BANK,
+    FROM_ABOVE,
+    FROM_ABOVE0,
+    FROM_LEFT,
+    FROM_CORNER
+  } source_t;
+
+  logic [3:0]              item_pending;
+  source_t [3:0]           item_source;
+  logic [3:0][1:0]         item_slot;
+  logic [3:0][5:0]         item_x4;
+  logic [3:0][7:0]         item_y;
+  logic [3:0]              item_take;
+  logic [3:0]              above_pick;
+  logic [3:0]              above0_pick;
+  logic [7:0]              item_left_y;
+
+  assign item_left_y = top_y - 8'sd4 + 8'(left_pair);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic signed [7:0] x4;
+      logic signed [7:0] y;
+      if (slot_line[i] == 2'd0) begin
+        x4 = {left_x4[6], left_x4};
+        y  = top_y - 8'sd4 + 8'(slot_index[i]);
+      end else begin
+        x4 = {left_x4[6], left_x4} + 8'(slot_index[i]);
+        y  = top_y - 8'(slot_line[i]);
+      end
+      item_pending[i] = (state == LOAD) && slot_any[i];
+      item_x4[i]      = x4[5:0];
+      item_y[i]       = y;
+      item_slot[i]    = 2'(i);
+      if ((y < 0) && (x4 < 0)) begin
+        item_source[i] = FROM_CORNER;
+      end else if (y == -8'sd3) begin
+        item_source[i] = FROM_ABOVE0;
+      end else if (y < 0) begin
+        item_source[i] = FROM_ABOVE;
+      end else if (x4 < 0) begin
+        item_source[i] = FROM_LEFT;
+      end else begin
+        item_source[i] = FROM_BANK;
+      end
+    end
+  end
+
+  // One template-memory read of each kind a cycle, and no read whose data
+  // would meet a captured word in its slot. Only words of the previous SP
+  // in this SP's column or rows are captured, three cycles after the window
+  // stage.
+  function automatic logic near(input logic [3:0] x4, input logic [5:0] y,
+                                input logic signed [6:0] column_x4, input logic signed [7:0] first_y,
+                                input logic [4:0] last_group);
+    logic signed [7:0] row;
+    logic signed [6:0] group;
+    row   = $signed({2'b00, y});
+    group = $signed({3'b000, x4}) - column_x4;
+    return ((group == 7'sd0) && (row >= first_y - 8'sd4) && (row <= first_y + $signed({1'b0, last_group, 2'b11}) - 8'sd4))
+        || ((row >= first_y - 8'sd3) && (row < first_y) && (group >= 7'sd0) && (group <= $signed({2'b00, last_group})));
+  endfunction
+
+  logic [3:0] capture_banks;
+
+  always_comb begin
+    capture_banks = '0;
+    for (int s = 0; s < SEGS; s++) begin
+      if (capture_mode && need_any && (stage_tag[1] == prev_tag) && window_seg_valid[s]
+          && near(window_x4[s], window_y[s], left_x4, top_y, row1_top)) begin
+        capture_banks[window_x4[s][1:0] + window_y[s][1:0]] = 1'b1;
+      end
+    end
+  end
+
+  // Left channel: the oldest pending row pair whose two slots are free.
+  // Pairs alternate between slots 3 and 0 and slots 1 and 2.
+  logic [1:0]       pair_any;
+  logic [1:0][6:0]  pair_entry;
+  logic [1:0]       pair_free;
+  logic             left_take;
+  logic [1:0]       left_slot;
+
+  always_comb begin
+    pair_any   = '0;
+    pair_entry = '0;
+    for (int e = 71; e >= 0; e--) begin
+      if (col_need[e] && left_entry[e]) begin
+        pair_any[(e / 2) % 2]   = 1'b1;
+        pair_entry[(e / 2) % 2] = 7'(e & ~1);
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      pair_free[k] = pair_any[k] && !capture_banks[left_x4[1:0] + 2'(2 * k)]
+                  && !capture_banks[left_x4[1:0] + 2'(2 * k + 1)];
+    end
+  end
+
+  always_comb begin
+    if (pair_free[0] && (!pair_free[1] || (pair_entry[0] < pair_entry[1]))) begin
+      left_pair = pair_entry[0];
+    end else begin
+      left_pair = pair_entry[1];
+    end
+  end
+
+  assign left_slot = left_x4[1:0] + left_pair[1:0];
+  assign left_take = (state == LOAD) && (|pair_free) && !(corner_copy && (copy_line == 2'd0));
+
+  always_comb begin
+    logic above_taken;
+    logic above0_taken;
+    above_taken  = corner_copy && (copy_line != 2'd0);
+    above0_taken = left_take || (corner_copy && (copy_line == 2'd0));
+    for (int i = 0; i < 4; i++) begin
+      above_pick[i]  = 1'b0;
+      above0_pick[i] = 1'b0;
+      if (item_pending[i] && !capture_banks[item_slot[i]]) begin
+        if ((item_source[i] == FROM_ABOVE) && !above_taken) begin
+          above_pick[i] = 1'b1;
+          above_taken   = 1'b1;
+        end
+        if ((item_source[i] == FROM_ABOVE0) && !above0_taken) begin
+          above0_pick[i] = 1'b1;
+          above0_taken   = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    rf_rd_valid = '0;
+    rf_rd_addr  = '0;
+    above_read  = corner_copy && (copy_line != 2'd0);
+    above_addr  = {copy_line, 5'({ux_lsb, 4'd15})};
+    left_read   = left_take || (corner_copy && (copy_line == 2'd0));
+    left_addr   = left_take ? {1'b0, left_half, 5'(item_left_y >> 1)} : {2'b10, 5'({ux_lsb, 4'd15})};
+    for (int i = 0; i < 4; i++) begin
+      item_take[i] = 1'b0;
+      unique case (item_source[i])
+        FROM_BANK: begin
+          if (item_pending[i] && bank_ok && !capture_banks[item_slot[i]]) begin
+            rf_rd_valid[item_slot[i]] = 1'b1;
+            rf_rd_addr[item_slot[i]]  = {item_y[i][5:0], item_x4[i][3:2]};
+            item_take[i]              = rf_rd_grant[item_slot[i]];
+          end
+        end
+        FROM_ABOVE: begin
+          if (above_pick[i]) begin
+            above_read   = 1'b1;
+            above_addr   = {2'(item_y[i] + 8'sd3), 5'({ux_lsb, 4'd0} + item_x4[i][4:0])};
+            item_take[i] = 1'b1;
+          end
+        end
+        FROM_ABOVE0: begin
+          if (above0_pick[i]) begin
+            left_read    = 1'b1;
+            left_addr    = {2'b10, 5'({ux_lsb, 4'd0} + item_x4[i][4:0])};
+            item_take[i] = 1'b1;
+          end
+        end
+        default: begin
+          item_take[i] = item_pending[i] && !capture_banks[item_slot[i]];
+        end
+      endcase
+      if (left_take && ((2'(i) == left_slot) || (2'(i) == left_slot + 2'd1))) begin
+        rf_rd_valid[i] = 1'b0;
+        item_take[i]   = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    col_issue = '0;
+    row_issue = '0;
+    if (left_take) begin
+      col_issue[left_pair]        = 1'b1;
+      col_issue[left_pair + 7'd1] = 1'b1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (item_take[i]) begin
+        if (slot_line[i] == 2'd0) begin
+          col_issue[slot_index[i]] = 1'b1;
+        end else begin
+          row_issue[slot_line[i]][slot_index[i][4:0]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Line-0 above words in the left-column memory have 16-bit fields
+  logic [39:0] above0_data;
+
+  for (genvar i = 0; i < 4; i++) begin : g_above0
+    assign above0_data[10 * i +: 10] = left_data[16 * i +: 10];
+  end
+
+  logic unused_left_data;
+  assign unused_left_data = ^left_data[63:60];
+
+  // ==========================================================================
+  // Above-left corner
+  // ==========================================================================
+
+  // Columns 60 to 63 of the above lines share their memory slot with the
+  // last four columns that the next unit's reads bring in, so they are
+  // copied out when a unit starts and serve the next unit as its corner
+  logic [2:0][39:0] corner;
+  logic [2:0][39:0] next_corner;
+  logic [2:0]       copy_pending;
+  logic [2:0][1:0]  copy_pending_line;
+
+  assign corner_copy = (copy_line != 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_line         <= 2'd3;
+      copy_pending      <= '0;
+      copy_pending_line <= '0;
+      corner            <= '0;
+      next_corner       <= '0;
+    end else begin
+      if (accept && sp_desc.unit_first) begin
+        copy_line <= 2'd0;
+        corner    <= next_corner;
+      end else if (corner_copy) begin
+        copy_line <= copy_line + 2'd1;
+      end
+      copy_pending      <= {copy_pending[1:0], corner_copy && !(accept && sp_desc.unit_first)};
+      copy_pending_line <= {copy_pending_line[1:0], copy_line};
+      if (copy_pending[2]) begin
+        next_corner[copy_pending_line[2]] <= (copy_pending_line[2] == 2'd0) ? above0_data : above_data;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reads in flight
+  // ==========================================================================
+
+  logic [2:0][3:0]            flight_valid;
+  source_t [2:0][3:0]         flight_source;
+  logic [2:0][3:0][5:0]       flight_x4;
+  logic [2:0][3:0][7:0]       flight_y;
+  logic [2:0][3:0]            flight_early;
+  logic [6:0]                 outstanding;
+  logic [6:0]                 outstanding_early;
+  logic [3:0]                 new_valid;
+  source_t [3:0]              new_source;
+  logic [3:0][5:0]            new_x4;
+  logic [3:0][7:0]            new_y;
+  logic [3:0]                 new_early;
+
+  always_comb begin
+    new_valid  = '0;
+    new_source = {4{FROM_BANK}};
+    new_x4     = '0;
+    new_y      = '0;
+    new_early  = '0;
+    if (left_take) begin
+      for (int k = 0; k < 2; k++) begin
+        new_valid[left_slot + 2'(k)]  = 1'b1;
+        new_source[left_slot + 2'(k)] = FROM_LEFT;
+        new_x4[left_slot + 2'(k)]     = 6'h3F;
+        new_y[left_slot + 2'(k)]      = item_left_y + 8'(k);
+        new_early[left_slot + 2'(k)]  = 1'b1;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (item_take[i]) begin
+        new_valid[item_slot[i]]  = 1'b1;
+        new_source[item_slot[i]] = item_source[i];
+        new_x4[item_slot[i]]     = item_x4[i];
+        new_y[item_slot[i]]      = item_y[i];
+        new_early[item_slot[i]]  = (slot_line[i] == 2'd0) || (slot_line[i] == 2'd3);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_valid      <= '0;
+      flight_source     <= '0;
+      flight_x4         <= '0;
+      flight_y          <= '0;
+      flight_early      <= '0;
+      outstanding       <= '0;
+      outstanding_early <= '0;
+    end else begin
+      flight_valid  <= {flight_valid[1:0], new_valid};
+      flight_source <= {flight_source[1:0], new_source};
+      flight_x4     <= {flight_x4[1:0], new_x4};
+      flight_y      <= {flight_y[1:0], new_y};
+      flight_early  <= {flight_early[1:0], new_early};
+      outstanding   <= outstanding + 7'($countones(new_valid)) - 7'($countones(flight_valid[2]));
+      outstanding_early <= outstanding_early + 7'($countones(new_valid & new_early))
+                         - 7'($countones(flight_valid[2] & flight_early[2]));
+    end
+  end
+
+  // ==========================================================================
+  // Words for the array
+  // ==========================================================================
+
+  logic capture_on;
+
+  // A left-column word holds x = -3 to -1 of an even and an odd row
+  logic [1:0][3:0][9:0] left_word;
+
+  for (genvar p = 0; p < 2; p++) begin : g_left_word
+    assign left_word[p][0] = '0;
+    for (genvar i = 1; i < 4; i++) begin : g_sample
+      assign left_word[p][i] = left_data[30 * p + 10 * (i - 1) +: 10];
+    end
+  end
+
+  assign capture_on = capture_mode && need_any && rc_valid && (a_tag == prev_tag) && (state != IDLE);
+
+  always_comb begin
+    event_valid = '0;
+    event_x4    = '0;
+    event_y     = '0;
+    event_data  = '0;
+    for (int s = 0; s < SEGS; s++) begin
+      if (capture_on && rc_seg_valid[s] && near(rc_seg_x4[s], rc_seg_y[s], left_x4, top_y, row1_top)) begin
+        event_valid[rc_seg_x4[s][1:0] + rc_seg_y[s][1:0]] = 1'b1;
+        event_x4[rc_seg_x4[s][1:0] + rc_seg_y[s][1:0]]    = {2'b00, rc_seg_x4[s]};
+        event_y[rc_seg_x4[s][1:0] + rc_seg_y[s][1:0]]     = {2'b00, rc_seg_y[s]};
+        for (int i = 0; i < 4; i++) begin
+          event_data[rc_seg_x4[s][1:0] + rc_seg_y[s][1:0]][i] = rc_sample[4 * s + i];
+        end
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (flight_valid[2][b]) begin
+        event_valid[b] = 1'b1;
+        event_x4[b]    = flight_x4[2][b];
+        event_y[b]     = flight_y[2][b];
+        for (int i = 0; i < 4; i++) begin
+          unique case (flight_source[2][b])
+            FROM_BANK:   event_data[b][i] = rf_rsp_data[b][10 * i +: 10];
+            FROM_ABOVE:  event_data[b][i] = above_data[10 * i +: 10];
+            FROM_ABOVE0: event_data[b][i] = above0_data[10 * i +: 10];
+            FROM_LEFT:   event_data[b][i] = left_word[flight_y[2][b][0]][i];
+            default:     event_data[b][i] = corner[2'(flight_y[2][b] + 8'sd3)][10 * i +: 10];
+          endcase
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Completion
+  // ==========================================================================
+
+  // Rows of the previous SP that have passed the adders
+  logic signed [7:0] prev_rows_done;
+  logic signed [7:0] need3_row;
+  logic              need3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prev_rows_done <= '0;
+    end else if (state == PREP) begin
+      prev_rows_done <= $signed({2'b00, prev_y4, 2'b00}) - 8'sd1;
+    end else if (rc_valid && (a_tag == prev_tag)) begin
+      for (int s = 0; s < SEGS; s++) begin
+        if (rc_seg_valid[s] && (rc_seg_x4[s] == prev_x4 + prev_width4 - 4'd1)) begin
+          prev_rows_done <= {2'b00, rc_seg_y[s]};
+        end
+      end
+    end
+  end
+
+  // Last row of the previous SP on the distance-3 lines
+  always_comb begin
+    logic              col3;
+    logic signed [7:0] col_row;
+    logic signed [7:0] prev_bottom;
+    col3 = 1'b0;
+    for (int q = 0; q < 18; q++) begin
+      if (prev_col[q] && (5'(q) <= row3_top)) begin
+        col3 = 1'b1;
+      end
+    end
+    prev_bottom = $signed({2'b00, prev_y4, 2'b00}) + $signed({2'b00, prev_height4, 2'b00}) - 8'sd1;
+    col_row     = top_y - 8'sd3 + $signed({1'b0, cur_length});
+    if (prev_bottom < col_row) begin
+      col_row = prev_bottom;
+    end
+    need3     = col3 || (|(prev_row & ((18'd1 << (row3_top + 5'd1)) - 18'd1)));
+    need3_row = col3 ? col_row : top_y - 8'sd3;
+    need_any  = (|(prev_col & ((18'd1 << (row1_top + 5'd1)) - 18'd1)))
+             || (|(prev_row & ((18'd1 << (row1_top + 5'd1)) - 18'd1)));
+  end
+
+  logic reads_early_done;
+  logic reads_done;
+
+  assign reads_early_done = (state == LOAD) && !(|col_need) && !(|row_need[3]) && (outstanding_early == 7'd0);
+  assign reads_done       = (state == LOAD) && !(|col_need) && !(|row_need) && (outstanding == 7'd0);
+
+  // Distance 3 first: substitution, then the template engine once the
+  // template rows of the previous SP are close enough to arrive before the
+  // engine's difference stage. Distance 1 follows the whole previous SP.
+  logic subst3_started;
+  logic subst3_done;
+  logic subst1_started;
+  logic subst1_done;
+  logic tc_started;
+  logic released;
+  logic [5:0] release_wait;
+  logic subst_busy;
+  logic last_close;
+
+  assign last_close = prev_complete
+                   || (a_valid && a_last && (a_tag == prev_tag))
+                   || (pr_valid && pr_last && (pr_tag == prev_tag));
+
+  assign subst_start      = (!subst3_started && reads_early_done && (!need3 || (prev_rows_done >= need3_row)))
+                         || (subst3_done && !subst1_started && reads_done && (!need_any || prev_complete)
+                             && !subst_busy);
+  assign subst_start_line = !subst3_started;
+
+  // The array is free once the engine's last job has read its template,
+  // three cycles after its last issue cycle
+  localparam int JOBS = TCE_LANES / 8;
+
+  logic [4:0] blocks;
+  logic [5:0] issue_cycles;
+
+  assign blocks       = {1'b0, width4} + {1'b0, height4};
+  assign issue_cycles = (blocks >= 5'(JOBS)) ? 6'(({2'b00, blocks, 1'b0} + {1'b0, blocks, 2'b00} + 8'(JOBS) - 8'd1) / 8'(JOBS))
+                      : 6'd6;
+
+  assign tc_start = (subst3_done || (subst_done && !subst1_started)) && !tc_started && reads_done
+                 && (!need_any || last_close) && rank_free;
+  assign copy     = subst1_done && released && copy_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      subst3_started <= 1'b0;
+      subst3_done    <= 1'b0;
+      subst1_started <= 1'b0;
+      subst1_done    <= 1'b0;
+      subst_busy     <= 1'b0;
+      tc_started     <= 1'b0;
+      released       <= 1'b0;
+      release_wait   <= '0;
+    end else if (state != LOAD) begin
+      subst3_started <= 1'b0;
+      subst3_done    <= 1'b0;
+      subst1_started <= 1'b0;
+      subst1_done    <= 1'b0;
+      subst_busy     <= 1'b0;
+      tc_started     <= 1'b0;
+      released       <= 1'b0;
+      release_wait   <= '0;
+    end else begin
+      if (subst_start) begin
+        subst_busy <= 1'b1;
+        if (!subst3_started) begin
+          subst3_started <= 1'b1;
+        end else begin
+          subst1_started <= 1'b1;
+        end
+      end
+      if (subst_done) begin
+        subst_busy <= 1'b0;
+        if (subst1_started) begin
+          subst1_done <= 1'b1;
+        end else begin
+          subst3_done <= 1'b1;
+        end
+      end
+      if (tc_start) begin
+        tc_started   <= 1'b1;
+        release_wait <= issue_cycles;
+      end else if (tc_started && (release_wait != '0)) begin
+        release_wait <= release_wait - 6'd1;
+      end
+      if (tc_started && (release_wait == '0)) begin
+        released <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Bank data returns in the slot and cycle the loader expects
+  for (genvar b = 0; b < 4; b++) begin : g_rsp
+    assert property (@(posedge clk) disable iff (rst)
+      rf_rsp_valid[b] == (flight_valid[2][b] && (flight_source[2][b] == FROM_BANK)));
+  end
+
+  // A read and a captured word never meet in one slot
+  logic [3:0] capture_slots;
+
+  always_comb begin
+    capture_slots = '0;
+    for (int s = 0; s < SEGS; s++) begin
+      if (capture_on && rc_seg_valid[s] && near(rc_seg_x4[s], rc_seg_y[s], left_x4, top_y, row1_top)) begin
+        capture_slots[rc_seg_x4[s][1:0] + rc_seg_y[s][1:0]] = 1'b1;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) (flight_valid[2] & capture_slots) == 4'd0);
+
+endmodule
