@@ -39,7 +39,8 @@ supported (design review, S1).
 
 The block has five units. The sizing parameter ``LANES`` (package
 ``ipred_pkg``) is the number of samples predicted and reconstructed per
-cycle.
+cycle. It is a multiple of 4 from 4 to 12. The first synthesis set it to 4,
+the setting nearest the planned size (section 10).
 
 ==========  =====================================================  ===========================
 Instance    Function                                               Size
@@ -336,9 +337,11 @@ Instances           Macro             Contents                               Org
                                                                              address 4y + x[5:4]
 ``u_tmpl_above``    fakeram7_128x64   Three lines above the unit             Word {line, column / 4 mod 32}, circular
                                                                              over 128 columns, x = -4 to 127 in use
-``u_tmpl_left``     fakeram7_128x64   Three columns left of the unit         Two halves of 64 words, one word a row,
-                                                                             one half for the current unit and one
-                                                                             being written for the next
+``u_tmpl_left``     fakeram7_128x64   Three columns left of the unit, and    Words {0, half, y / 2}: two rows a word,
+                                      a copy of the top above line           two halves of 32 words, one for the
+                                                                             current unit and one being written for
+                                                                             the next. Words 64 to 95 copy line 0 of
+                                                                             the above lines
 ``u_xpose[0..3]``   fakeram7_128x64   Coefficients and first-stage results   Two halves of two macros, 1,024 16-bit
                                                                              values each, used in turn by the stages
 ==================  ================  =====================================  =========================================
@@ -349,7 +352,79 @@ banks. Reconstruction takes LANES samples a cycle, at most three words at
 twelve lanes, and output, write-back and reference reads take the free
 banks. The 64-bit words leave 24 bits unused, which are written as zero.
 
+Reconstruction writes have priority on the banks, then the reference
+loader, then the sequencer's output and write-back reads. The copy of the
+top above line in the left-template macro gives the reference loader two
+above-line words a cycle.
+
 The above-line macro holds 96 of its 128 words. A held-over unit finds its
 above-left corner and above line in the copy that the previous unit read
 as its above-right, so each unit reads at most 64 new columns a line, and no
-read ever follows a write-back of the same columns in one unit row.
+read ever follows a write-back of the same columns in one unit row. The
+above-left corner is copied into registers at each unit's start, because
+that unit's own read of columns 124 to 127 overwrites its slot.
+
+8 Clocks, resets and modes
+==========================
+
+The core clock ``clk`` runs at 943 ps and the APB clock ``pclk`` at 10 ns,
+asynchronous to it. The registers CTRL and ID live in the APB domain. The
+status, error flags and counters live in the core domain and cross through
+two-flop synchronizers and a four-phase request/acknowledge handshake with
+held data. ENABLE crosses to the core through a two-flop synchronizer.
+
+Each reset is asserted and released through its own two-flop synchronizer
+of plain flip-flops, and all logic resets synchronously, so every
+flip-flop can be a scan flip-flop. The APB domain also synchronizes
+``rst_n`` to see the core's reset. A clock gate's enable is its group's
+enable or the domain's synchronized reset, so that gated registers reset
+too. Reset effects and minimum lengths are given in the interface
+document, section 8.
+
+The modes are ``func`` and ``shift``. In ``shift`` the scan clock arrives on
+``clk`` at 5 ns, ``scan_mode`` switches the APB domain onto ``clk`` through
+the wrapper ``clock_mux`` and holds the synchronized resets inactive, and
+``scan_en`` selects the scan path. Full scan uses 16 chains of equal length
+within one flip-flop, stitched by location. The clock gates are the kit's
+ICG cells behind the wrapper ``clock_gate``, one per register group with a
+common enable, with their test enable on ``scan_en``.
+
+9 Timing budget
+===============
+
+The slow corner is SS at 0.63 V and 100 C. The budget of one register
+stage is derived in the following table.
+
+==========================================  ==========
+Item                                        ps
+==========================================  ==========
+Period                                      943
+Setup uncertainty                           -28
+Late derate, 5% of the data path            -40
+Clock-to-output of the launching flop       -55
+Setup of the capturing scan flop            -30
+Skew                                        -30
+Logic and wire                              about 760
+==========================================  ==========
+
+A 16x8 multiply fits one stage and its accumulation takes the next. The
+port budgets leave the time inside the block given in the following table,
+after the uncertainty and about 85 ps of clock-to-output or setup, so every
+port is registered at the edge.
+
+=================  ===========  ==============
+Port group         Outside ps   Inside ps
+=================  ===========  ==============
+Coefficients       380          450
+Samples            425          405
+Line buffer        470          360
+APB (10 ns)        4,000        5,890
+=================  ===========  ==============
+
+Hold is met at the FF corner with 8 ps of uncertainty and the macros'
+50 ps hold. The known long paths are the reference array's angular
+selection, which fans out to every lane, the transpose reads, which lose
+about a quarter of the period to SRAM access, and the lane buses pushed onto
+M5 and M6 by the M7 reservation. The angular selection is split into a
+registered window select shared by each row segment and a small per-lane
+select.
