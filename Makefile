@@ -1,0 +1,176 @@
+# ============================================================================
+# Makefile
+# Synthesis, layout stages and checks of ipred
+# ============================================================================
+
+BUILD        ?= build/ipred
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF      ?= signoff
+SIGNOFF_OUT  ?=
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+comma     := ,
+
+export PLATFORM_DIR
+
+.PHONY: all synth floorplan global_place slice_place detail_place picture \
+        slice_report check_floorplan equiv early signoff_quick ci check_tests \
+        check_tests_slices tools_check power_sources clean FORCE
+
+all: detail_place picture slice_report
+
+include tools/flow.mk
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs changes, not their
+# dates. Each stage's sum lists its files' hashes and the sum of the stage
+# before, and is rewritten only when that list changes.
+define inputs_sum
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+CONSTRAINTS  := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/resets.sdc
+LAYOUT_SETUP := flow/settings/views.tcl flow/settings/floorplan.tcl flow/setup.tcl flow/checks.tcl flow/vt.tcl \
+                $(CONSTRAINTS)
+
+$(BUILD)/synth.sum: FORCE
+	$(call inputs_sum,design.json $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_INPUTS))
+
+$(BUILD)/floorplan.sum: FORCE | $(BUILD)/synth.v
+	$(call inputs_sum,$(BUILD)/synth.sum $(LAYOUT_SETUP) flow/floorplan.tcl flow/reserved_tracks.tcl \
+	  flow/macros.tcl flow/power_grid.tcl flow/pins.tcl flow/scan_swap.tcl)
+
+$(BUILD)/global_place.sum: FORCE | $(BUILD)/floorplan.odb
+	$(call inputs_sum,$(BUILD)/floorplan.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
+	  flow/global_place.tcl flow/scan_stitch.tcl)
+
+$(BUILD)/slice_place.sum: FORCE | $(BUILD)/global_place.odb
+	$(call inputs_sum,$(BUILD)/global_place.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
+	  flow/settings/slices.tcl flow/slice_place.tcl)
+
+$(BUILD)/detail_place.sum: FORCE | $(BUILD)/slice_place.odb
+	$(call inputs_sum,$(BUILD)/slice_place.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
+	  flow/detail_place.tcl)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# Each stage reads the one before and writes a database and a DEF
+define layout_stage
+@echo "$(1) into $(BUILD)/$(1).odb"
+@LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/func.sdc $(2) \
+  $(LAYOUT_RUN) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || (tail -30 $(BUILD)/$(1).log; exit 1)
+@grep -h -E '^(worst slack|tns|Design area|slvt_share|scan_|slice_|reserved_)' $(BUILD)/$(1).log || true
+endef
+
+synth: $(BUILD)/synth.v
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	$(call layout_stage,floorplan,LAYOUT_NETLIST=$(BUILD)/synth.v)
+floorplan: $(BUILD)/floorplan.odb
+
+$(BUILD)/global_place.odb: $(BUILD)/global_place.sum
+	$(call layout_stage,global_place,LAYOUT_FROM=$(BUILD)/floorplan.odb)
+global_place: $(BUILD)/global_place.odb
+
+$(BUILD)/slice_place.odb: $(BUILD)/slice_place.sum
+	$(call layout_stage,slice_place,LAYOUT_FROM=$(BUILD)/global_place.odb)
+slice_place: $(BUILD)/slice_place.odb
+
+$(BUILD)/detail_place.odb: $(BUILD)/detail_place.sum
+	$(call layout_stage,detail_place,LAYOUT_FROM=$(BUILD)/slice_place.odb)
+detail_place: $(BUILD)/detail_place.odb
+
+$(BUILD)/detail_place.png: $(BUILD)/detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$@ \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; exit 1)
+	@test -s $@
+picture: $(BUILD)/detail_place.png
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Sliced registers against their sites, on the latest placement
+slice_report: $(BUILD)/detail_place.odb
+	LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/func.sdc LAYOUT_FROM=$(BUILD)/detail_place.odb \
+	SLICE_SITES=$(BUILD)/slice_sites.txt SLICE_REPORT=$(BUILD)/slice_report.txt \
+	  $(LAYOUT_RUN) flow/slice_report.tcl > $(BUILD)/slice_report.log 2>&1 || (tail -5 $(BUILD)/slice_report.log; exit 1)
+	@grep -h '^slice_report' $(BUILD)/slice_report.log
+
+# Floorplan and scan targets on the placed DEF
+CHECK_STAGE ?= global_place
+check_floorplan: $(BUILD)/$(CHECK_STAGE).odb
+	CHECK_DEF=$(BUILD)/$(CHECK_STAGE).def CHECK_NETLIST=$(BUILD)/synth.v \
+	CHECK_LEGAL=$(if $(filter detail_place,$(CHECK_STAGE)),1,0) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 \
+	  || (grep -E '^(PASS|FAIL|  )' $(BUILD)/check_floorplan.log; exit 1)
+	@grep -E '^(PASS|FAIL|  )' $(BUILD)/check_floorplan.log
+
+# The placed netlist proved equal to the RTL
+$(BUILD)/global_place_equiv.v: $(BUILD)/global_place.odb flow/equiv_netlist.tcl
+	LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/func.sdc LAYOUT_FROM=$(BUILD)/global_place.odb EQUIV_NETLIST=$@ \
+	  $(LAYOUT_RUN) flow/equiv_netlist.tcl > $(BUILD)/equiv_netlist.log 2>&1 || (tail -20 $(BUILD)/equiv_netlist.log; exit 1)
+equiv: $(BUILD)/equiv/pass
+
+# Constraints and taps of every mode on the placed DEF
+SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) signoff/ipred.toml
+
+early: $(BUILD)/global_place.odb
+	$(SIGNOFF_RUN) --early $(BUILD)/global_place.def
+
+# Supply feed points under the top's bumps, for the IR drop check
+power_sources: $(BUILD)/floorplan.odb
+	SOURCES_DEF=$(BUILD)/floorplan.def SOURCES_OUT=signoff/ipred.power.toml \
+	  openroad -exit -no_splash scripts/power_sources.tcl > $(BUILD)/power_sources.log 2>&1 \
+	  || (tail -5 $(BUILD)/power_sources.log; exit 1)
+	@grep -h '^power_sources' $(BUILD)/power_sources.log
+
+signoff_quick:
+	$(SIGNOFF_RUN) --only lock,design,bench
+
+# The project's own checks, each seen to fail on a damaged input. The stage
+# checks of the flow must each stop their fault. The floorplan faults damage
+# one thing for each check, and every check must fail. The slice fault moves
+# one site by 5 um.
+check_tests: $(BUILD)/global_place.odb
+	LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/func.sdc LAYOUT_FROM=$(BUILD)/global_place.odb \
+	  $(LAYOUT_RUN) tests/cases/flow/stage_checks.tcl > $(BUILD)/stage_checks.log 2>&1 \
+	  || (grep -E 'stopped|STOPPED' $(BUILD)/stage_checks.log; exit 1)
+	@grep -E 'stopped|STOPPED' $(BUILD)/stage_checks.log
+	CHECK_DEF=$(BUILD)/global_place.def CHECK_NETLIST=$(BUILD)/synth.v \
+	CHECK_FAULTS=tests/cases/floorplan/faults.tcl \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_faults.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/check_faults.log; \
+	  test $$status -ne 0 && test $$(grep -c '^FAIL' $(BUILD)/check_faults.log) -eq 8
+
+check_tests_slices: $(BUILD)/detail_place.odb
+	awk 'NR == 2 { $$2 = $$2 + 5.0 } { print }' $(BUILD)/slice_sites.txt > $(BUILD)/slice_sites_fault.txt
+	LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/func.sdc LAYOUT_FROM=$(BUILD)/detail_place.odb \
+	SLICE_SITES=$(BUILD)/slice_sites_fault.txt SLICE_REPORT=$(BUILD)/slice_report_fault.txt \
+	  $(LAYOUT_RUN) flow/slice_report.tcl > $(BUILD)/slice_fault.log 2>&1; \
+	  status=$$?; grep -h '^slice_report' $(BUILD)/slice_fault.log; \
+	  test $$status -ne 0 && grep -q ' 1 over ' $(BUILD)/slice_fault.log
+
+# Continuous integration: every step runs, and a summary line closes it
+CI_STEPS := tools_check signoff_quick global_place equiv early check_floorplan check_tests
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

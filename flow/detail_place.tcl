@@ -1,0 +1,36 @@
+# ============================================================================
+# detail_place.tcl
+# Legal placement and setup repair under ideal clocks
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings/placement.tcl
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+limit_slvt
+detailed_placement
+check_placement
+
+check_macros
+check_supplies
+check_constraints
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Clocks are still ideal, since the tree comes in a later stage
+estimate_parasitics -placement
+set reports $build/detail_place
+file mkdir $reports
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/setup_paths.txt
+report_checks -path_delay max -group_path_count 500 -format end > $reports/setup_ends.txt
+report_checks -path_delay min -group_path_count 10 > $reports/hold_paths.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage detail_place

@@ -1,0 +1,43 @@
+# ============================================================================
+# setup.tcl
+# Views, design and constraints for a layout stage
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings/views.tcl
+source $flow_dir/settings/floorplan.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/vt.tcl
+
+set build $::env(LAYOUT_BUILD)
+set_thread_count $thread_count
+
+# Technology and cells
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty $lib
+}
+
+# Design, from the netlist or the previous stage
+if {[info exists ::env(LAYOUT_FROM)]} {
+  read_db $::env(LAYOUT_FROM)
+} else {
+  read_verilog $::env(LAYOUT_NETLIST)
+  link_design ipred
+}
+
+read_constraints $::env(LAYOUT_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+if {[info exists ::env(LAYOUT_FROM)]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Layout stages write a database and a DEF of the same name
+proc save_stage {name} {
+  write_db  $::build/$name.odb
+  write_def $::build/$name.def
+}

@@ -1,0 +1,30 @@
+# ============================================================================
+# vt.tcl
+# SLVT share of the standard cells
+# ============================================================================
+
+proc slvt_share {} {
+  set cells 0
+  set slvt  0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  expr {double($slvt) / $cells}
+}
+
+# Repair takes SLVT cells freely, so slack to spare is given back to LVT
+# while SLVT is over its share of the cells
+proc limit_slvt {} {
+  if {[slvt_share] > $::slvt_limit} {
+    estimate_parasitics -placement
+    repair_timing -recover_power 100
+  }
+  puts [format "slvt_share %.1f%%" [expr {100.0 * [slvt_share]}]]
+}
