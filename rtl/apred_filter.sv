@@ -4,8 +4,13 @@
 // ============================================================================
 
 module apred_filter (
+  // Weight lookup for the lane's next group, registered by the caller
+  input  logic [4:0]      next_phase,
+  output logic [12:0]     next_weight,
+
+  // Filter
   input  logic [3:0][9:0] tap,
-  input  logic [4:0]      phase,
+  input  logic [12:0]     weight,
   output logic [9:0]      pred
 );
 
@@ -17,7 +22,7 @@ module apred_filter (
   logic [2:0]         outer3;
 
   always_comb begin
-    unique case (phase)
+    unique case (next_phase)
       5'd0:  {outer0, inner1, outer3} = {3'd0, 7'd64, 3'd0};
       5'd1:  {outer0, inner1, outer3} = {3'd1, 7'd63, 3'd0};
       5'd2:  {outer0, inner1, outer3} = {3'd2, 7'd62, 3'd0};
@@ -53,6 +58,14 @@ module apred_filter (
     endcase
   end
 
+  assign next_weight = {outer0, inner1, outer3};
+
+  logic [2:0]         weight0;
+  logic [6:0]         weight1;
+  logic [2:0]         weight3;
+
+  assign {weight0, weight1, weight3} = weight;
+
   logic signed [10:0] step12;
   logic signed [10:0] step20;
   logic signed [10:0] step23;
@@ -65,9 +78,9 @@ module apred_filter (
   assign step12   = $signed({1'b0, tap[1]}) - $signed({1'b0, tap[2]});
   assign step20   = $signed({1'b0, tap[2]}) - $signed({1'b0, tap[0]});
   assign step23   = $signed({1'b0, tap[2]}) - $signed({1'b0, tap[3]});
-  assign product1 = $signed({1'b0, inner1}) * step12;
-  assign product0 = $signed({1'b0, outer0}) * step20;
-  assign product3 = $signed({1'b0, outer3}) * step23;
+  assign product1 = $signed({1'b0, weight1}) * step12;
+  assign product0 = $signed({1'b0, weight0}) * step20;
+  assign product3 = $signed({1'b0, weight3}) * step23;
 
   assign sum = $signed({3'b000, tap[2], 6'd32}) + 19'(product1) + 19'(product0) + 19'(product3);
 

@@ -236,11 +236,29 @@ module apred_loader
   logic [17:0]       prev_row;
   logic [4:0]        row1_top;
   logic [4:0]        row3_top;
+  logic [3:0]        next_width4;
+  logic [3:0]        next_height4;
+  logic [6:0]        next_length;
 
-  assign left_x4  = $signed({3'b000, cur_desc.x4}) - 7'sd1;
-  assign top_y    = $signed({2'b00, cur_desc.y4, 2'b00});
-  assign row1_top = 5'((cur_length + 7'd3) >> 2);
-  assign row3_top = 5'((cur_length + 7'd1) >> 2);
+  // Positions and ends of the SP are registered with its descriptor, so
+  // that the issue and capture logic starts from them directly
+  assign next_width4  = 4'd1 << sp_desc.log2w;
+  assign next_height4 = 4'd1 << sp_desc.log2h;
+  assign next_length  = {1'b0, next_width4, 2'b00} + {1'b0, next_height4, 2'b00} + 7'd4;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      left_x4  <= -7'sd1;
+      top_y    <= '0;
+      row1_top <= 5'd3;
+      row3_top <= 5'd3;
+    end else if (accept) begin
+      left_x4  <= $signed({3'b000, sp_desc.x4}) - 7'sd1;
+      top_y    <= $signed({2'b00, sp_desc.y4, 2'b00});
+      row1_top <= 5'((next_length + 7'd3) >> 2);
+      row3_top <= 5'((next_length + 7'd1) >> 2);
+    end
+  end
 
   always_comb begin
     for (int q = 0; q < 18; q++) begin
@@ -565,6 +583,11 @@ module apred_loader
   // copied out when a unit starts and serve the next unit as its corner
   logic [2:0][39:0] corner;
   logic [2:0][39:0] next_corner;
+  logic [3:0][39:0] corner_word;
+
+  // Four entries, so that the 2-bit line index stays in range. Lines -3 to
+  // -1 use entries 0 to 2.
+  assign corner_word = {corner[2], corner};
   logic [2:0]       copy_pending;
   logic [2:0][1:0]  copy_pending_line;
 
@@ -700,7 +723,7 @@ module apred_loader
             FROM_ABOVE:  event_data[b][i] = above_data[10 * i +: 10];
             FROM_ABOVE0: event_data[b][i] = above0_data[10 * i +: 10];
             FROM_LEFT:   event_data[b][i] = left_word[flight_y[2][b][0]][i];
-            default:     event_data[b][i] = corner[2'(flight_y[2][b] + 8'sd3)][10 * i +: 10];
+            default:     event_data[b][i] = corner_word[2'(flight_y[2][b] + 8'sd3)][10 * i +: 10];
           endcase
         end
       end
@@ -849,7 +872,7 @@ module apred_loader
 
   // Bank data returns in the slot and cycle the loader expects
   for (genvar b = 0; b < 4; b++) begin : g_rsp
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       rf_rsp_valid[b] == (flight_valid[2][b] && (flight_source[2][b] == FROM_BANK)));
   end
 
@@ -865,6 +888,6 @@ module apred_loader
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) (flight_valid[2] & capture_slots) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (flight_valid[2] & capture_slots) == 4'd0);
 
 endmodule

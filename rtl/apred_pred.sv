@@ -454,6 +454,18 @@ module apred_pred
     end
   end
 
+  // Taps are picked from the window before the register, so that the
+  // filter stage starts from registered taps
+  logic [LANES-1:0][1:0][3:0][9:0] tap;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_tap_lane
+    for (genvar m = 0; m < 2; m++) begin : g_tap_mode
+      for (genvar t = 0; t < 4; t++) begin : g_tap
+        assign tap[lane][m][t] = window[lane / 4][m][i_offset[lane / 4][m][lane % 4] + 3'(t)];
+      end
+    end
+  end
+
   logic                             w_valid;
   logic                             w_first;
   logic                             w_last;
@@ -462,9 +474,9 @@ module apred_pred
   logic [SEGS-1:0]                  w_seg_valid;
   logic [SEGS-1:0][3:0]             w_x4;
   logic [SEGS-1:0][5:0]             w_y;
-  logic [SEGS-1:0][1:0][6:0][9:0]   w_window;
-  logic [SEGS-1:0][1:0][3:0][1:0]   w_offset;
-  logic [SEGS-1:0][1:0][3:0][4:0]   w_phase;
+  logic [LANES-1:0][1:0][3:0][9:0] w_tap;
+  logic [LANES-1:0][1:0][12:0]     w_weight;
+  logic [LANES-1:0][1:0][12:0]     weight;
   logic [1:0]                       w_right;
   logic                             w_clk;
 
@@ -482,9 +494,8 @@ module apred_pred
     w_parity  <= i_parity;
     w_x4      <= i_x4;
     w_y       <= i_y;
-    w_window  <= window;
-    w_offset  <= i_offset;
-    w_phase   <= i_phase;
+    w_tap     <= tap;
+    w_weight  <= weight;
   end
 
   // ==========================================================================
@@ -495,16 +506,12 @@ module apred_pred
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar m = 0; m < 2; m++) begin : g_mode
-      logic [3:0][9:0] tap;
-
-      for (genvar t = 0; t < 4; t++) begin : g_tap
-        assign tap[t] = w_window[lane / 4][m][w_offset[lane / 4][m][lane % 4] + 3'(t)];
-      end
-
       apred_filter u_filter (
-        .tap   (tap),
-        .phase (w_phase[lane / 4][m][lane % 4]),
-        .pred  (filtered[m][lane])
+        .next_phase  (i_phase[lane / 4][m][lane % 4]),
+        .next_weight (weight[lane][m]),
+        .tap         (w_tap[lane][m]),
+        .weight      (w_weight[lane][m]),
+        .pred        (filtered[m][lane])
       );
     end
   end
@@ -549,10 +556,12 @@ module apred_pred
   // passed fusion.
   logic [1:0]       weight_fuse;
   logic [1:0][6:0]  weight_value;
+  logic [1:0][6:0]  weight_other;
   logic [1:0]       weight_ok;
   logic             weight_parity;
   logic             f_fuse;
   logic [6:0]       f_weight1;
+  logic [6:0]       f_weight2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -560,6 +569,7 @@ module apred_pred
       weight_ok     <= '0;
       weight_fuse   <= '0;
       weight_value  <= '0;
+      weight_other  <= '0;
     end else begin
       if (f_valid && f_last) begin
         weight_ok[f_parity] <= 1'b0;
@@ -569,14 +579,16 @@ module apred_pred
         weight_ok[weight_parity]     <= 1'b1;
         weight_fuse[weight_parity]   <= fuse;
         weight_value[weight_parity]  <= weight1;
+        weight_other[weight_parity]  <= 7'd64 - weight1;
       end
     end
   end
 
   assign f_fuse    = weight_fuse[f_parity];
   assign f_weight1 = weight_value[f_parity];
+  assign f_weight2 = weight_other[f_parity];
 
-  assert property (@(posedge clk) disable iff (rst) !(f_valid && !weight_ok[f_parity]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(f_valid && !weight_ok[f_parity]));
 
   logic [LANES-1:0][9:0] blended;
 
@@ -584,7 +596,7 @@ module apred_pred
     logic [16:0] weighted;
 
     assign weighted = 17'(f_weight1) * 17'(slice_p1_q[lane])
-                    + 17'(7'd64 - f_weight1) * 17'(slice_p2_q[lane]) + 17'd32;
+                    + 17'(f_weight2) * 17'(slice_p2_q[lane]) + 17'd32;
 
     assign blended[lane] = f_fuse ? weighted[15:6] : slice_p1_q[lane];
 

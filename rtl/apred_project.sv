@@ -28,7 +28,9 @@ module apred_project #(
 
   logic [9:0] side_end;
 
-  assign side_end = side[length];
+  // Lengths stay within the side line; the clamp keeps the index provably
+  // in range
+  assign side_end = side[(length < 7'(SIDE)) ? length : 7'(SIDE - 1)];
 
   // ext[t - 1] is ref[-t]. Projections past the line end take its last
   // sample, and pairs that no block reaches are left at that value too.

@@ -64,18 +64,40 @@ module apred_subst (
   // First available sample
   // ==========================================================================
 
+  // Every search below picks one group by a one-hot select, so that each
+  // output is an AND-OR of the groups and not a chain through all of them
+  function automatic logic [17:0] span(input int low, input int high);
+    logic [17:0] bits;
+    bits = '0;
+    for (int k = 0; k < 18; k++) begin
+      if ((k >= low) && (k <= high)) begin
+        bits[k] = 1'b1;
+      end
+    end
+    return bits;
+  endfunction
+
   logic [9:0] fallback;
 
   always_comb begin
-    fallback = 10'd512;
-    for (int g = 17; g >= 1; g--) begin
-      if (use_row[g]) begin
-        fallback = row[4 * g];
+    logic any_col;
+    logic any_row;
+    fallback = '0;
+    any_col  = |use_col;
+    any_row  = |use_row[17:1];
+    for (int q = 0; q < 18; q++) begin
+      if (use_col[q] && ((use_col & span(q + 1, 17)) == '0)) begin
+        fallback = fallback | col[4 * q + 3];
       end
     end
-    for (int q = 0; q < 18; q++) begin
-      if (use_col[q]) begin
-        fallback = col[4 * q + 3];
+    if (!any_col) begin
+      for (int g = 1; g < 18; g++) begin
+        if (use_row[g] && ((use_row & span(1, g - 1)) == '0)) begin
+          fallback = fallback | row[4 * g];
+        end
+      end
+      if (!any_row) begin
+        fallback = 10'd512;
       end
     end
   end
@@ -84,29 +106,30 @@ module apred_subst (
   // Column chain, from the far end to the corner
   // ==========================================================================
 
-  // The chain starts from nothing; a group with no available group before
-  // it takes the first available sample instead, so the chain and the
-  // search for that sample run side by side
+  // A group takes the sample of the nearest available group beyond it, or
+  // the first available sample when there is none
   logic [9:0] corner_carry;
 
   always_comb begin
-    logic [9:0] carry;
-    logic       seen;
-    carry = fallback;
-    seen  = 1'b0;
-    for (int q = 17; q >= 0; q--) begin
+    for (int q = 0; q < 18; q++) begin
       subst_col_en[q]    = !use_col[q];
-      subst_col_value[q] = seen ? carry : fallback;
-      if (use_col[q]) begin
-        seen = 1'b1;
-        if (q == 0) begin
-          carry = line_now ? col[1] : col[3];
-        end else begin
-          carry = col[4 * q];
+      subst_col_value[q] = ((use_col & span(q + 1, 17)) == '0) ? fallback : '0;
+      for (int j = q + 1; j < 18; j++) begin
+        if (use_col[j] && ((use_col & span(q + 1, j - 1)) == '0)) begin
+          subst_col_value[q] = subst_col_value[q] | col[4 * j];
         end
       end
     end
-    corner_carry = seen ? carry : fallback;
+
+    corner_carry = (use_col == '0) ? fallback : '0;
+    if (use_col[0]) begin
+      corner_carry = line_now ? col[1] : col[3];
+    end
+    for (int j = 1; j < 18; j++) begin
+      if (use_col[j] && ((use_col & span(0, j - 1)) == '0)) begin
+        corner_carry = corner_carry | col[4 * j];
+      end
+    end
   end
 
   // ==========================================================================
@@ -114,13 +137,13 @@ module apred_subst (
   // ==========================================================================
 
   always_comb begin
-    logic [9:0] carry;
-    carry = corner_carry_q;
     for (int g = 0; g < 18; g++) begin
       subst_row_en[g]    = !use_row[g];
-      subst_row_value[g] = carry;
-      if (use_row[g]) begin
-        carry = row[4 * g + 3];
+      subst_row_value[g] = ((use_row & span(0, g - 1)) == '0) ? corner_carry_q : '0;
+      for (int j = 0; j < g; j++) begin
+        if (use_row[j] && ((use_row & span(j + 1, g - 1)) == '0)) begin
+          subst_row_value[g] = subst_row_value[g] | row[4 * j + 3];
+        end
       end
     end
   end

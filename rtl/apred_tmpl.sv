@@ -221,11 +221,11 @@ module apred_tmpl
 
   assign left_data = left_q;
 
-  assert property (@(posedge clk) disable iff (rst) (32'(used) + 32'(pushes)) <= DEPTH);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (32'(used) + 32'(pushes)) <= DEPTH);
 
 
   // An odd row always follows its even row
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(rc_valid && rc_seg_valid[0] && (rc_seg_x4[0] == 4'd15) && rc_seg_y[0][0] && !even_held));
 
 endmodule

@@ -357,7 +357,7 @@ module ipred_apred
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(out_valid && out_first && had_last && !first_waited && (since_last > 6'd28)));
 
 endmodule

@@ -346,13 +346,13 @@ module ipred_recon
   // At most one access per bank per cycle, and the segments of one group
   // in different banks
   for (genvar b = 0; b < 4; b++) begin : g_one_access
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !((write_hit[b] && ref_take[b]) || (write_hit[b] && seq_take[b]) || (ref_take[b] && seq_take[b])));
   end
 
   for (genvar s = 0; s < SEGS; s++) begin : g_distinct
     for (genvar t = s + 1; t < SEGS; t++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(pr_valid && pr_seg_valid[s] && pr_seg_valid[t]
           && ((pr_seg_x4[s][1:0] + pr_seg_y[s][1:0]) == (pr_seg_x4[t][1:0] + pr_seg_y[t][1:0]))));
     end

@@ -10,9 +10,10 @@ module ipred_tce
   input  logic                       rst,
   input  logic                       scan_en,
 
-  // SP from the reference array. Shape, modes and masks are taken at
-  // tc_start; lines and template are read until the last job's difference
-  // stage, three cycles after the last issue cycle. There are
+  // SP from the reference array. Shape, modes and masks are held from the
+  // cycle before tc_start to the last issue cycle and are taken at
+  // tc_start for the ranking; lines and template are read until the last
+  // job's difference stage, three cycles after the last issue cycle. There are
   // ceil(6 blocks / JOBS) issue cycles with at least JOBS = TCE_LANES / 8
   // blocks (w / 4 + h / 4), and six otherwise.
   input  logic                       tc_start,
@@ -49,11 +50,7 @@ module ipred_tce
   logic [4:0]      blocks;
   logic [15:0]     used;
   logic [6:0]      length;
-  logic [1:0]      log2w;
-  logic [1:0]      log2h;
   logic [5:0][6:0] modes;
-  logic [7:0]      above_used;
-  logic [7:0]      left_used;
   logic            start_clk;
 
   clock_gate u_start_cg (
@@ -65,32 +62,40 @@ module ipred_tce
 
   always_ff @(posedge start_clk) begin
     if (rst) begin
-      log2w      <= '0;
-      log2h      <= '0;
-      modes      <= '0;
-      above_used <= '0;
-      left_used  <= '0;
+      modes <= '0;
     end else begin
-      log2w      <= tc_log2w;
-      log2h      <= tc_log2h;
-      modes      <= tc_modes;
-      above_used <= tc_above_used;
-      left_used  <= tc_left_used;
+      modes <= tc_modes;
     end
   end
 
-  // The issue cycle of tc_start uses the inputs directly
+  // Issue copies, taken every cycle. The inputs are held from the cycle
+  // before tc_start, so the issue logic starts from registers and not from
+  // the loader's start decision.
   logic [1:0]      issue_log2w;
   logic [1:0]      issue_log2h;
   logic [5:0][6:0] issue_modes;
+  logic [7:0][6:0] issue_table;
   logic [7:0]      issue_above_used;
   logic [7:0]      issue_left_used;
 
-  assign issue_log2w      = tc_start ? tc_log2w : log2w;
-  assign issue_log2h      = tc_start ? tc_log2h : log2h;
-  assign issue_modes      = tc_start ? tc_modes : modes;
-  assign issue_above_used = tc_start ? tc_above_used : above_used;
-  assign issue_left_used  = tc_start ? tc_left_used : left_used;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_log2w      <= '0;
+      issue_log2h      <= '0;
+      issue_modes      <= '0;
+      issue_above_used <= '0;
+      issue_left_used  <= '0;
+    end else begin
+      issue_log2w      <= tc_log2w;
+      issue_log2h      <= tc_log2h;
+      issue_modes      <= tc_modes;
+      issue_above_used <= tc_above_used;
+      issue_left_used  <= tc_left_used;
+    end
+  end
+
+  // Eight entries, so that a 3-bit mode index stays in range
+  assign issue_table = {14'd0, issue_modes};
 
   assign width4  = 5'd1 << issue_log2w;
   assign height4 = 5'd1 << issue_log2h;
@@ -119,7 +124,7 @@ module ipred_tce
   logic [2:0] mode_index;
   logic [4:0] block_index;
   logic [2:0] build_index;
-  logic [2:0] drain;
+  logic [3:0] drain;
   logic       issue;
   logic [2:0] issue_mode;
   logic [4:0] issue_block;
@@ -130,9 +135,11 @@ module ipred_tce
   logic       wraps;
 
   assign pack        = (blocks >= 5'(JOBS));
-  assign issue_mode  = tc_start ? 3'd0 : mode_index;
-  assign issue_block = tc_start ? 5'd0 : block_index;
-  assign issue_build = tc_start ? 3'd0 : build_index;
+  // The indexes return to zero after each SP, so the tc_start cycle needs
+  // no select of its own
+  assign issue_mode  = mode_index;
+  assign issue_block = block_index;
+  assign issue_build = build_index;
   assign build       = (tc_start || running) && (issue_build != 3'd6)
                     && ((issue_build < 3'd2) || (issue_mode >= issue_build - 3'd1));
   assign next_block  = {1'b0, issue_block} + 6'(JOBS);
@@ -151,7 +158,7 @@ module ipred_tce
       mode_index  <= 3'd0;
       block_index <= 5'd0;
       build_index <= 3'd0;
-      drain       <= 3'd0;
+      drain       <= 4'd0;
     end else begin
       if (tc_start) begin
         running     <= 1'b1;
@@ -164,7 +171,10 @@ module ipred_tce
       end
       if (issue) begin
         if (last_cycle) begin
-          running <= 1'b0;
+          running     <= 1'b0;
+          mode_index  <= 3'd0;
+          block_index <= 5'd0;
+          build_index <= 3'd0;
         end else if (wraps) begin
           mode_index  <= issue_mode + 3'd1;
           block_index <= pack ? 5'(next_block - {1'b0, blocks}) : 5'd0;
@@ -173,11 +183,11 @@ module ipred_tce
         end
       end
 
-      // Costs are complete seven cycles after the last issue
+      // Costs are complete eight cycles after the last issue
       if (issue && last_cycle) begin
-        drain <= 3'd7;
-      end else if (drain != 3'd0) begin
-        drain <= drain - 3'd1;
+        drain <= 4'd8;
+      end else if (drain != 4'd0) begin
+        drain <= drain - 4'd1;
       end
     end
   end
@@ -188,6 +198,9 @@ module ipred_tce
 
   logic signed [6:0]  build_angle;
   logic               build_vertical;
+  logic [5:0]         build_magnitude;
+  logic [7:0][6:0]    build_modes;
+  logic               load_vertical;
   logic [5:0]         magnitude;
   logic [39:0][9:0]   main;
   logic [68:0][9:0]   side;
@@ -195,30 +208,45 @@ module ipred_tce
   logic [73:0][9:0]   line;
   logic [1:0][73:0][9:0] line_q;
 
-  // A line is loaded one cycle after the build decision, as its jobs reach
-  // the job registers, so it is in place for their window stage
+  // A line is loaded two cycles after the build decision, as its jobs
+  // reach the position registers, so it is in place for their window stage
+  logic       build_q;
+  logic [2:0] build_mode_q;
   logic       load;
-  logic [2:0] load_mode;
+  logic       load_parity;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      load      <= 1'b0;
-      load_mode <= 3'd0;
+      build_q      <= 1'b0;
+      build_mode_q <= 3'd0;
+      load         <= 1'b0;
+      load_parity  <= 1'b0;
     end else begin
-      load      <= build;
-      load_mode <= issue_build;
+      build_q      <= build;
+      build_mode_q <= issue_build;
+      load         <= build_q;
+      load_parity  <= build_mode_q[0];
     end
   end
 
+  // The angle of a line is looked up in the cycle before its load
+  assign build_modes = {14'd0, modes};
+
   apred_angle u_build_angle (
-    .mode     (modes[load_mode]),
+    .mode     (build_modes[build_mode_q]),
     .angle    (build_angle),
     .vertical (build_vertical)
   );
 
-  assign magnitude = build_angle[6] ? 6'(-build_angle) : 6'(build_angle);
-  assign main      = build_vertical ? tc_row[39:0] : tc_col[39:0];
-  assign side      = build_vertical ? tc_col : tc_row;
+  assign build_magnitude = build_angle[6] ? 6'(-build_angle) : 6'(build_angle);
+
+  always_ff @(posedge clk) begin
+    magnitude     <= build_magnitude;
+    load_vertical <= build_vertical;
+  end
+
+  assign main = load_vertical ? tc_row[39:0] : tc_col[39:0];
+  assign side = load_vertical ? tc_col : tc_row;
 
   apred_project #(
     .REACH (34),
@@ -245,7 +273,7 @@ module ipred_tce
 
     clock_gate u_line_cg (
       .clk     (clk),
-      .en      (load && (load_mode[0] == p[0])),
+      .en      (load && (load_parity == p[0])),
       .test_en (scan_en),
       .gclk    (line_clk)
     );
@@ -267,13 +295,13 @@ module ipred_tce
   logic                   vertical_next;
 
   apred_angle u_angle_first (
-    .mode     (issue_modes[issue_mode]),
+    .mode     (issue_table[issue_mode]),
     .angle    (angle_first),
     .vertical (vertical_first)
   );
 
   apred_angle u_angle_next (
-    .mode     (issue_modes[(issue_mode == 3'd5) ? 3'd5 : issue_mode + 3'd1]),
+    .mode     (issue_table[(issue_mode == 3'd5) ? 3'd5 : issue_mode + 3'd1]),
     .angle    (angle_next),
     .vertical (vertical_next)
   );
@@ -346,11 +374,11 @@ module ipred_tce
   // ==========================================================================
 
   // Mode of each slot's job from issue to its block sum
-  logic [5:0][JOBS-1:0][2:0] mode_delay;
+  logic [6:0][JOBS-1:0][2:0] mode_delay;
   logic [5:0][19:0]          cost;
 
   always_ff @(posedge clk) begin
-    mode_delay <= {mode_delay[4:0], slot_mode};
+    mode_delay <= {mode_delay[5:0], slot_mode};
   end
 
   always_ff @(posedge clk) begin
@@ -363,7 +391,7 @@ module ipred_tce
         logic [19:0] total;
         total = cost[m];
         for (int j = 0; j < JOBS; j++) begin
-          if (sum_valid[j] && (mode_delay[5][j] == 3'(m))) begin
+          if (sum_valid[j] && (mode_delay[6][j] == 3'(m))) begin
             total = total + 20'(sum[j]);
           end
         end
@@ -375,7 +403,7 @@ module ipred_tce
   tce_rank u_rank (
     .clk        (clk),
     .rst        (rst),
-    .start      (drain == 3'd1),
+    .start      (drain == 4'd1),
     .cost       (cost),
     .modes      (modes),
     .rank_valid (tc_rank_valid),
@@ -385,5 +413,16 @@ module ipred_tce
     .fuse       (tc_fuse),
     .weight1    (tc_weight1)
   );
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Shape, modes and masks are held from the cycle before tc_start to the
+  // last issue
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(tc_start || running) || ((tc_log2w == issue_log2w) && (tc_log2h == issue_log2h)
+                               && (tc_modes == issue_modes) && (tc_above_used == issue_above_used)
+                               && (tc_left_used == issue_left_used)));
 
 endmodule

@@ -247,7 +247,7 @@ module itx_horizontal
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !land_next || (beats_left_q == 3'd0))
     else $error("itx_horizontal: residuals landed over a pass not yet sent");
 

@@ -161,7 +161,7 @@ module itx_load (
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(tx_valid && tx_ready) || (tx_first == !active_q))
     else $error("itx_load: tx_first out of place");
 

@@ -157,7 +157,7 @@ module itx_ports (
 
     assign hits = {load_hit[macro], store_hit[macro], read1_hit[macro], read2_hit[macro]};
 
-    assert property (@(posedge clk) disable iff (rst) (hits & (hits - 4'd1)) == 4'd0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) (hits & (hits - 4'd1)) == 4'd0)
       else $error("itx_ports: two requests on macro %0d", macro);
   end
 

@@ -353,11 +353,11 @@ module itx_vertical
   // Checks
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !land_next || !(has_word[0] || has_word[1]) || job_finishing)
     else $error("itx_vertical: results landed before the previous pass was written");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !land_next || pending_valid_q)
     else $error("itx_vertical: pass landed without a destination");
 

@@ -101,6 +101,6 @@ module recon_resbuf #(
   end
 
   // A group finds its residuals in the buffer
-  assert property (@(posedge clk) disable iff (rst) stored >= 6'(take));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) stored >= 6'(take));
 
 endmodule

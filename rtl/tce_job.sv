@@ -5,10 +5,9 @@
 
 module tce_job (
   input  logic [2:0]             block,
-  input  logic                   above,
-  input  logic signed [6:0]      angle,
-  input  logic                   vertical,
-  output logic                   along,
+  input  logic                   along,
+  input  logic [3:0][7:0]        index,
+  input  logic [3:0][4:0]        fraction,
   output logic [1:0][6:0]        start,
   output logic [1:0][3:0][1:0]   offset,
   output logic [1:0][3:0][4:0]   phase
@@ -18,20 +17,7 @@ module tce_job (
   // the block runs along the main line each segment shares one position
   // (along); otherwise each segment holds two positions of two samples.
   // Starts are main-line indexes plus 34, the deepest projected index.
-
-  logic [3:0][5:0]         factor;
-  logic [3:0][12:0]        position;
-  logic [3:0][7:0]         index;
-  logic [3:0][4:0]         fraction;
-
-  assign along = (above == vertical);
-
-  for (genvar m = 0; m < 4; m++) begin : g_position
-    assign factor[m]   = along ? 6'(m + 1) : {1'b0, block, 2'b00} + 6'(m + 3);
-    assign position[m] = $signed({7'b0, factor[m]}) * $signed({{6{angle[6]}}, angle});
-    assign index[m]    = position[m][12:5];
-    assign fraction[m] = position[m][4:0];
-  end
+  // Index and fraction of the four positions arrive registered.
 
   for (genvar s = 0; s < 2; s++) begin : g_segment
     logic signed [7:0] low;

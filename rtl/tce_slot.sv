@@ -27,20 +27,64 @@ module tce_slot (
 );
 
   // ==========================================================================
+  // Projected positions
+  // ==========================================================================
+
+  // Positions are registered before the window starts are worked out, to
+  // keep the multiply and the start compare in separate cycles
+  logic                  next_along;
+  logic [3:0][5:0]       factor;
+  logic [3:0][12:0]      position;
+  logic [3:0][7:0]       next_index;
+  logic [3:0][4:0]       next_fraction;
+
+  assign next_along = (job_above == vertical);
+
+  for (genvar m = 0; m < 4; m++) begin : g_position
+    assign factor[m]        = next_along ? 6'(m + 1) : {1'b0, job_block, 2'b00} + 6'(m + 3);
+    assign position[m]      = $signed({7'b0, factor[m]}) * $signed({{6{angle[6]}}, angle});
+    assign next_index[m]    = position[m][12:5];
+    assign next_fraction[m] = position[m][4:0];
+  end
+
+  logic                  p_valid;
+  logic [2:0]            p_block;
+  logic                  p_above;
+  logic                  p_line;
+  logic                  p_along;
+  logic [3:0][7:0]       p_index;
+  logic [3:0][4:0]       p_fraction;
+  logic                  p_clk;
+
+  clock_gate u_p_cg (
+    .clk     (clk),
+    .en      (job_valid),
+    .test_en (scan_en),
+    .gclk    (p_clk)
+  );
+
+  always_ff @(posedge p_clk) begin
+    p_block    <= job_block;
+    p_above    <= job_above;
+    p_line     <= job_line;
+    p_along    <= next_along;
+    p_index    <= next_index;
+    p_fraction <= next_fraction;
+  end
+
+  // ==========================================================================
   // Job registers
   // ==========================================================================
 
-  logic                  next_along;
   logic [1:0][6:0]       next_start;
   logic [1:0][3:0][1:0]  next_offset;
   logic [1:0][3:0][4:0]  next_phase;
 
   tce_job u_job (
-    .block    (job_block),
-    .above    (job_above),
-    .angle    (angle),
-    .vertical (vertical),
-    .along    (next_along),
+    .block    (p_block),
+    .along    (p_along),
+    .index    (p_index),
+    .fraction (p_fraction),
     .start    (next_start),
     .offset   (next_offset),
     .phase    (next_phase)
@@ -58,16 +102,16 @@ module tce_slot (
 
   clock_gate u_j_cg (
     .clk     (clk),
-    .en      (job_valid),
+    .en      (p_valid),
     .test_en (scan_en),
     .gclk    (j_clk)
   );
 
   always_ff @(posedge j_clk) begin
-    j_block  <= job_block;
-    j_above  <= job_above;
-    j_line   <= job_line;
-    j_along  <= next_along;
+    j_block  <= p_block;
+    j_above  <= p_above;
+    j_line   <= p_line;
+    j_along  <= p_along;
     j_start  <= next_start;
     j_offset <= next_offset;
     j_phase  <= next_phase;
@@ -94,14 +138,27 @@ module tce_slot (
     );
   end
 
-  logic                  w_valid;
-  logic                  w_along;
-  logic [1:0][6:0][9:0]  w_window;
-  logic [1:0][3:0][1:0]  w_offset;
-  logic [1:0][3:0][4:0]  w_phase;
-  logic [2:0]            w_block;
-  logic                  w_above;
-  logic                  w_clk;
+  // Taps are picked from the window before the register, and the filter
+  // weights are looked up there too, so that the filter stage starts from
+  // registered taps and weights
+  logic [1:0][3:0][3:0][9:0] tap;
+  logic [1:0][3:0][12:0]     weight;
+
+  for (genvar s = 0; s < 2; s++) begin : g_tap_segment
+    for (genvar p = 0; p < 4; p++) begin : g_tap_lane
+      for (genvar t = 0; t < 4; t++) begin : g_tap
+        assign tap[s][p][t] = window[s][j_offset[s][p] + 3'(t)];
+      end
+    end
+  end
+
+  logic                      w_valid;
+  logic                      w_along;
+  logic [1:0][3:0][3:0][9:0] w_tap;
+  logic [1:0][3:0][12:0]     w_weight;
+  logic [2:0]                w_block;
+  logic                      w_above;
+  logic                      w_clk;
 
   clock_gate u_w_cg (
     .clk     (clk),
@@ -111,16 +168,15 @@ module tce_slot (
   );
 
   always_ff @(posedge w_clk) begin
-    w_along    <= j_along;
-    w_window   <= window;
-    w_offset   <= j_offset;
-    w_phase    <= j_phase;
-    w_block    <= j_block;
-    w_above    <= j_above;
+    w_along  <= j_along;
+    w_tap    <= tap;
+    w_weight <= weight;
+    w_block  <= j_block;
+    w_above  <= j_above;
   end
 
   // ==========================================================================
-  // Filter lanes
+  // Filter lanes and template samples
   // ==========================================================================
 
   logic [1:0][3:0][9:0] pred;
@@ -128,16 +184,12 @@ module tce_slot (
 
   for (genvar s = 0; s < 2; s++) begin : g_segment
     for (genvar p = 0; p < 4; p++) begin : g_lane
-      logic [3:0][9:0] tap;
-
-      for (genvar t = 0; t < 4; t++) begin : g_tap
-        assign tap[t] = w_window[s][w_offset[s][p] + 3'(t)];
-      end
-
       apred_filter u_filter (
-        .tap   (tap),
-        .phase (w_phase[s][p]),
-        .pred  (pred[s][p])
+        .next_phase  (j_phase[s][p]),
+        .next_weight (weight[s][p]),
+        .tap         (w_tap[s][p]),
+        .weight      (w_weight[s][p]),
+        .pred        (pred[s][p])
       );
     end
   end
@@ -150,10 +202,20 @@ module tce_slot (
     end
   end
 
+  // Template samples are read here, three cycles after the job registers,
+  // so the last rows of the previous SP may still be arriving when the job
+  // starts
+  logic [1:0][3:0][9:0]  template;
+
+  for (genvar i = 0; i < 2; i++) begin : g_template_row
+    for (genvar j = 0; j < 4; j++) begin : g_template_column
+      assign template[i][j] = w_above ? above[i][{w_block, 2'(j)}] : left[i][{w_block, 2'(j)}];
+    end
+  end
+
   logic                  e_valid;
-  logic [2:0]            e_block;
-  logic                  e_above;
   logic [1:0][3:0][9:0]  e_pred;
+  logic [1:0][3:0][9:0]  e_template;
   logic                  e_clk;
 
   clock_gate u_e_cg (
@@ -164,26 +226,19 @@ module tce_slot (
   );
 
   always_ff @(posedge e_clk) begin
-    e_block <= w_block;
-    e_above <= w_above;
-    e_pred  <= block_pred;
+    e_pred     <= block_pred;
+    e_template <= template;
   end
 
   // ==========================================================================
   // Difference and Hadamard transform, first half
   // ==========================================================================
 
-  // Template samples are read here, three cycles after the job registers,
-  // so the last rows of the previous SP may still be arriving when the job
-  // starts
   logic [1:0][3:0][10:0] e_difference;
 
   for (genvar i = 0; i < 2; i++) begin : g_diff_row
     for (genvar j = 0; j < 4; j++) begin : g_diff_column
-      logic [9:0] template;
-
-      assign template           = e_above ? above[i][{e_block, 2'(j)}] : left[i][{e_block, 2'(j)}];
-      assign e_difference[i][j] = {1'b0, template} - {1'b0, e_pred[i][j]};
+      assign e_difference[i][j] = {1'b0, e_template[i][j]} - {1'b0, e_pred[i][j]};
     end
   end
 
@@ -257,13 +312,15 @@ module tce_slot (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      p_valid   <= 1'b0;
       j_valid   <= 1'b0;
       w_valid   <= 1'b0;
       e_valid   <= 1'b0;
       h_valid   <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      j_valid   <= job_valid;
+      p_valid   <= job_valid;
+      j_valid   <= p_valid;
       w_valid   <= j_valid;
       e_valid   <= w_valid;
       h_valid   <= e_valid;
