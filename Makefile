@@ -13,13 +13,59 @@ comma     := ,
 
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan global_place slice_place detail_place picture \
+.PHONY: model model_selftest cases cases_check lanes_cycles all synth floorplan global_place slice_place detail_place picture \
         slice_report check_floorplan equiv early signoff_quick ci check_tests \
         check_tests_slices tools_check power_sources clean FORCE
 
 all: detail_place picture slice_report
 
 include tools/flow.mk
+
+# ----------------------------------------------------------------------------
+# Reference model and bench cases
+# ----------------------------------------------------------------------------
+
+MODEL_BUILD := build/model
+MODEL       := $(MODEL_BUILD)/ipred_model
+MODEL_SRC   := $(wildcard model/*.c) model/ipred_model.h
+
+$(MODEL): $(MODEL_SRC)
+	@mkdir -p $(MODEL_BUILD)
+	cc -O2 -std=c11 -Wall -Wextra -o $@ $(filter %.c,$(MODEL_SRC))
+model: $(MODEL)
+
+model_selftest: $(MODEL)
+	$(MODEL) selftest
+
+# The cases are generated into tests/cases and committed; cases_check fails
+# when the committed files differ from what the model generates now
+cases: $(MODEL)
+	$(MODEL) gen tests/cases
+	$(MODEL) check tests/cases
+
+cases_check: $(MODEL)
+	@rm -rf $(MODEL_BUILD)/cases
+	$(MODEL) gen $(MODEL_BUILD)/cases
+	$(MODEL) check tests/cases
+	@for c in $$(ls $(MODEL_BUILD)/cases); do \
+	  diff -r -q $(MODEL_BUILD)/cases/$$c tests/cases/$$c || { echo "tests/cases/$$c is stale"; exit 1; }; \
+	done
+
+# Throughput runs of the bench at other lane counts (design review, R1)
+LANES_LIST  ?= 4 8 12
+BENCH_FILES := $(shell python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+lanes_cycles:
+	@for lanes in $(LANES_LIST); do \
+	  dir=build/lanes$$lanes; mkdir -p $$dir; \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ipred_tb \
+	    -DIPRED_LANES=$$lanes --Mdir $$dir/obj -o ipred_tb tb/models/*.sv $(BENCH_FILES) > $$dir/build.log 2>&1 \
+	    || { tail -20 $$dir/build.log; exit 1; }; \
+	  for test in workload vertical; do \
+	    $$dir/obj/ipred_tb +test=$$test > $$dir/$$test.log 2>&1; \
+	    grep -h -E '^(FIGURE|BENCH)' $$dir/$$test.log | sed "s/^/lanes $$lanes $$test: /"; \
+	    grep -q '^BENCH PASS' $$dir/$$test.log || exit 1; \
+	  done; \
+	done
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -159,7 +205,7 @@ check_tests_slices: $(BUILD)/detail_place.odb
 	  test $$status -ne 0 && grep -q ' 1 over ' $(BUILD)/slice_fault.log
 
 # Continuous integration: every step runs, and a summary line closes it
-CI_STEPS := tools_check signoff_quick global_place equiv early check_floorplan check_tests
+CI_STEPS := tools_check model_selftest cases_check signoff_quick global_place equiv early check_floorplan check_tests
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
