@@ -134,10 +134,16 @@ $(BUILD)/detail_place.odb: $(BUILD)/detail_place.sum
 detail_place: $(BUILD)/detail_place.odb
 
 $(BUILD)/detail_place.png: $(BUILD)/detail_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; exit 1)
 	@test -s $@
 picture: $(BUILD)/detail_place.png
+
+# The small picture at the head of the README, made from the latest placement
+doc/layout.png: $(BUILD)/detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD)/picture_doc.log 2>&1 || (tail -20 $(BUILD)/picture_doc.log; exit 1)
+	@test -s $@
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -298,6 +298,26 @@ Clipped add                                 1
 Total, against 28                           24
 ==========================================  ===========================
 
+As built, template prediction starts only once the whole distance-3 line
+and its substitution are in the reference array, so the overlap above is
+not reached. The loop measured by the bench is given in the following
+table, over the workload, vertical, edges, modes and six random runs at
+four lanes. The 16x4 and 4x16 SPs of the throughput goal stay within the
+bound, and larger SPs miss it (design review, R2, listed as open).
+
+=============  ======  ===========  ===========
+SP shape       Loops   Over 28      Worst
+=============  ======  ===========  ===========
+32x4           49      48           43
+16x8           52      30           37
+8x32           8       8            37
+4x32           14      14           35
+8x16           18      18           35
+16x16          2       2            29
+16x4, 4x16     732     0            27
+Others         3,642   0            25
+=============  ======  ===========  ===========
+
 6.2 Transform rate
 ------------------
 
@@ -428,3 +448,79 @@ about a quarter of the period to SRAM access, and the lane buses pushed onto
 M5 and M6 by the M7 reservation. The angular selection is split into a
 registered window select shared by each row segment and a small per-lane
 select.
+
+10 Size
+=======
+
+The plan estimated about 58,000 cells at eight lanes. The first synthesis
+gave about 161,000 at eight lanes and 143,746 at four, so ``LANES`` was set
+to 4, the setting nearest the planned size, and the planned size was
+corrected to the measured count (design review, R10). The count by unit is
+recorded in ``runs/``. The template engine and the transform keep their
+eight-lane size at four lanes, because the loop and the transform rate do
+not shrink with the lane count.
+
+11 Floorplan
+============
+
+The die is a 1.6:1 rectangle, wider than tall, sized by the floorplan script
+for 54% utilization of standard cells and macros from the synthesized
+area. The regions follow the data flow, as given in the following table.
+
+================  ==============================================================
+Region            Contents
+================  ==============================================================
+West              Coefficient input registers at the west edge. The four transpose
+                  macros in two columns of two, pins facing each other across the
+                  transform's bit-slice channel
+North centre      The two template macros at the north edge, pins facing south
+                  into the reference array. Line-buffer pins on the north edge
+                  west of the banks
+Centre            Reference array, template cost engine, predictor lanes and
+                  sequencer
+East              Reconstruction banks, two along the north edge and two along the
+                  south edge, pins facing the middle band that holds the adders and
+                  output logic. Sample pins on the east edge
+South             APB registers and synchronizers, scan and clock pins
+================  ==============================================================
+
+The macros are found by master and instance name and placed by the
+floorplan script, each oriented so that its pin edge faces its logic, with
+a halo and a placement keep-out in front of the pin edge for the hold
+buffers of the macro inputs. The pin order is written by the pin script,
+bit by bit, by edge.
+
+The pipeline registers of the transform stages, predictor lanes and
+reconstruction adders carry the prefix ``slice_``. The slice script finds
+them by name and places them lane by lane and bit by bit in line with the
+macro data pins that they serve, and the rest of the logic is placed
+around them. The slice report gives each sliced register's distance from
+its site, at most 2 um after routing.
+
+Signals route on M2 to M7 and power on M8 and M9, with the M1 rails fed by
+via stacks from the top straps. Every third M7 track across the whole block
+is kept free of the block's wires and vias for the frame-store read bus, so
+the via stacks land on the other two. The block's abstract leaves those
+tracks open. Vt is LVT by default, with SLVT on at most 25% of the cells.
+Static IR drop stays within 2% per rail, counting 3 mW per 256x64 macro and
+2 mW per 128x64 macro, with the supply fed at the top's bump positions.
+
+The coupling of the block's M7 wires to the frame-store bus in the reserved
+tracks is not seen by the block's own extraction. The routed database is
+therefore also to be timed with every reserved track filled by a switching
+wire, at both corners (design review, S3). That run is not built yet.
+
+12 Verification and sign-off
+============================
+
+The specification and the C model come first. The self-checking testbench
+is written from the specification and compares every output beat, every
+line-buffer request and the final registers with the model's cases. Its
+workload run streams three 64x64 units of 16x16 CUs, each split into four
+16x4 SPs with every coefficient non-zero, with the output always ready. It
+prints ``FIGURE lanes`` and ``FIGURE isp_unit_cycles``, the mean cycles per
+CU between the last output beats of the first and second units, which must
+not exceed 4 (28 + 64 / LANES). The sign-off configuration is
+``signoff/ipred.toml`` with the limits ``signoff/ipred.limits.toml``, and the
+SDC clocks are named ``clk`` and ``pclk``. The block is flat, so the
+sign-off's timing is its flat timing.

@@ -25,7 +25,7 @@ proc draw_picture {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1600 $::env(PICTURE_PNG)
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 
 gui::show draw_picture false
