@@ -14,6 +14,7 @@ comma     := ,
 export PLATFORM_DIR
 
 .PHONY: model model_selftest cases cases_check lanes_cycles all synth floorplan global_place slice_place detail_place picture \
+        clock_tree global_route \
         slice_report check_floorplan equiv early signoff_quick ci check_tests \
         check_tests_slices tools_check power_sources clean FORCE
 
@@ -103,6 +104,14 @@ $(BUILD)/detail_place.sum: FORCE | $(BUILD)/slice_place.odb
 	$(call inputs_sum,$(BUILD)/slice_place.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
 	  flow/detail_place.tcl)
 
+$(BUILD)/clock_tree.sum: FORCE | $(BUILD)/detail_place.odb
+	$(call inputs_sum,$(BUILD)/detail_place.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
+	  flow/settings/clock_tree.tcl flow/clock_tree.tcl)
+
+$(BUILD)/global_route.sum: FORCE | $(BUILD)/clock_tree.odb
+	$(call inputs_sum,$(BUILD)/clock_tree.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
+	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/global_route.tcl)
+
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
@@ -132,6 +141,16 @@ slice_place: $(BUILD)/slice_place.odb
 $(BUILD)/detail_place.odb: $(BUILD)/detail_place.sum
 	$(call layout_stage,detail_place,LAYOUT_FROM=$(BUILD)/slice_place.odb)
 detail_place: $(BUILD)/detail_place.odb
+
+$(BUILD)/clock_tree.odb: $(BUILD)/clock_tree.sum
+	$(call layout_stage,clock_tree,LAYOUT_FROM=$(BUILD)/detail_place.odb LAYOUT_THREADS=$(THREADS))
+	@grep -h -E '^(clock_tree|clock_arrival|repair_cells)' $(BUILD)/clock_tree.log || true
+clock_tree: $(BUILD)/clock_tree.odb
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.sum
+	$(call layout_stage,global_route,LAYOUT_FROM=$(BUILD)/clock_tree.odb LAYOUT_THREADS=$(THREADS))
+	@grep -h -E '^(overflow|congestion|repair_cells)' $(BUILD)/global_route.log || true
+global_route: $(BUILD)/global_route.odb
 
 $(BUILD)/detail_place.png: $(BUILD)/detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/detail_place.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 \

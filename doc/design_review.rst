@@ -22,9 +22,11 @@ No.   Failing case                                 Severity  Fix or reason for n
 R1    Template engine at 3 LANES and transform     High      Template engine at max(24, 3 LANES)         Bench run ``test=workload``; cycle runs at
       at 4 LANES multipliers miss                            filter lanes, transform at max(32,          LANES 4 and 12 (``make lanes-cycles``)
       4 (28 + 64 / LANES) for LANES below 7                  4 LANES) multipliers a stage
-R2    A 32x4 SP's 72-sample template predicted     High      Template samples are predicted as soon as   RTL loop assertion in the random runs
-      after the last row overruns the 28-cycle               their references exist, overlapping the     (32x8 split in two, 32x32 split
-      loop                                                   previous SP                                 vertically, unsplit 16x16 and 32x32)
+R2    A 32x4 SP's 72-sample template predicted     High      Planned: template samples predicted as      RTL loop assertion in the random runs
+      after the last row overruns the 28-cycle               soon as their references exist. Not built:  (32x8 split in two, 32x32 split
+      loop                                                   prediction waits for the whole distance-3   vertically, unsplit 16x16 and 32x32);
+                                                             line, and SPs over 64 samples take up to    it fires, listed as open
+                                                             43 cycles
 R3    A residual buffer for a whole 32x32 SP       High      Buffer of two 64-sample SPs; larger SPs     ``test=random``, cycle counts in runs/
       needs 16,384 flops                                     start on their first 64 residuals
 R4    ``rst_n`` in a write-back burst leaves the   High      ``rst_n`` also resets the line buffer's     ``test=reset_core`` in each burst phase
@@ -41,7 +43,9 @@ R8    ``rst_n`` while a gated group's enable is    Medium    Clock gate enable i
 R9    A contiguous M7 band starves the M1 rails    Medium    Every third M7 track reserved across the    Floorplan check of reserved tracks;
       under it of power vias                                 block; power vias use the other tracks      sign-off IR drop
 R10   Unit estimates below their own datapath      High      Estimates raised to about 58,000 cells;     Cell count by unit of the first
-      counts                                                 LANES set by the first synthesis            synthesis in runs/
+      counts                                                 LANES set by the first synthesis. It gave   synthesis, run R01
+                                                             143,746 at 4 lanes, so LANES is 4 and the
+                                                             planned size is corrected
 R11   Port budgets left out clock-to-output and    Low       Budgets corrected; every port registered    Sign-off port budgets at every timing run
       setup                                                  at the edge
 R12   Transform-bound CUs contradict the loop      Low       Stated as transform-bound, no target        Cycle counts of unsplit 16x16 and 32x32

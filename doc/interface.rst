@@ -70,14 +70,14 @@ are stitched after synthesis, so ``scan_out`` is driven low in the RTL.
 Bits 159 to 157 of ``coef_data`` give the beat kind. The unused bits of a
 beat are ignored.
 
-=====  ===========  =====================================================
-Kind   Name         Contents
-=====  ===========  =====================================================
-1      Unit header  Position and neighbour availability of a 64x64 unit
-2      CU header    Geometry, modes and transform types of one CU
-3      Coefficients Eight 16-bit coefficients of the current sub-partition
-other  Malformed    Dropped, error KIND
-=====  ===========  =====================================================
+=====  ============  =====================================================
+Kind   Name          Contents
+=====  ============  =====================================================
+1      Unit header   Position and neighbour availability of a 64x64 unit
+2      CU header     Geometry, modes and transform types of one CU
+3      Coefficients  Eight 16-bit coefficients of the current sub-partition
+other  Malformed     Dropped, error KIND
+=====  ============  =====================================================
 
 The unit header fields are given in the following table.
 
@@ -200,16 +200,19 @@ Region             Held-over unit                    Other unit
 Above-left         previous ``avail_above``          not available
 Above              previous ``avail_above_right``    ``avail_above``
 Above-right        ``avail_above_right``             ``avail_above_right``
-Left, rows 4j..    ``avail_left`` and the previous unit reconstructed the 4x4 block at
-4j+3               column 15, row j (never after a reset)
+Left, rows 4j to   ``avail_left``, and the previous  ``avail_left``, and the previous
+4j+3               unit reconstructed its 4x4 block  unit reconstructed its 4x4 block
+                   at column 15, row j               at column 15, row j
 =================  ================================  ================================
 
 The above-left availability of a held-over unit is the previous unit's
 effective above availability, and the header's ``avail_above_left`` bit is
 not used. Inside the unit, a sample is available when its 4x4 block has
 been reconstructed by an earlier SP of the unit. A template block of the
-cost counts only when all eight of its samples are available. Samples right of the unit at
-rows 0 to 63, and below the unit, are never available.
+cost counts only when all eight of its samples are available. Samples
+right of the unit at rows 0 to 63, and below the unit, are never
+available. After a reset no previous unit exists, so the left neighbour is
+unavailable.
 
 5 Registers
 ===========

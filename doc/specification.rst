@@ -42,17 +42,17 @@ The block has five units. The sizing parameter ``LANES`` (package
 cycle. It is a multiple of 4 from 4 to 12. The first synthesis set it to 4,
 the setting nearest the planned size (section 10).
 
-==========  =====================================================  ===========================
-Instance    Function                                               Size
-==========  =====================================================  ===========================
-``u_seq``   Parser, SP scheduling, line-buffer client, sample      Control
-            output, APB registers and clock-domain crossings
-``u_tce``   Template prediction, SATD, ranking, fusion weights     max(24, 3 LANES) filter lanes
-``u_apred`` Reference array, SP prediction, fusion                 2 LANES filter lanes
-``u_itx``   Two-stage inverse transform                            max(32, 4 LANES) multipliers a stage
-``u_recon`` Residual buffer, clipped adders, banks, edge           LANES adders
-            write-back
-==========  =====================================================  ===========================
+============  =====================================================  ===========================
+Instance      Function                                               Size
+============  =====================================================  ===========================
+``u_seq``     Parser, SP scheduling, line-buffer client, sample      Control
+              output, APB registers and clock-domain crossings
+``u_tce``     Template prediction, SATD, ranking, fusion weights     max(24, 3 LANES) filter lanes
+``u_apred``   Reference array, SP prediction, fusion                 2 LANES filter lanes
+``u_itx``     Two-stage inverse transform                            max(32, 4 LANES) multipliers a stage
+``u_recon``   Residual buffer, clipped adders, banks, edge           LANES adders
+              write-back
+============  =====================================================  ===========================
 
 4 Algorithm
 ===========
@@ -91,7 +91,7 @@ follows.
    idx = pos >> 5 (arithmetic) and f = pos & 31.
 3. The extended reference is ref[k] = main[k] for k >= 0 (ref[0] is the
    corner). For k < 0, ref[k] = side[min(((-k) V + 256) >> 9, L)] with
-   V = (16384 + (|A| >> 1)) / |A| (integer division). Only negative angles
+   V = (16384 + (abs(A) >> 1)) / abs(A) (integer division). Only negative angles
    reach k < 0.
 4. P = clip(0, 1023, (F[f][0] ref[a+idx] + F[f][1] ref[a+idx+1] +
    F[f][2] ref[a+idx+2] + F[f][3] ref[a+idx+3] + 32) >> 6).
@@ -216,23 +216,23 @@ unless marked as a pulse. The SP descriptor ``sp_desc_t`` of package
 ``ipred_pkg`` holds the fields given in the following table, most
 significant first.
 
-================  =====  ========================================================
-Field             Bits   Meaning
-================  =====  ========================================================
-``unit_first``    1      First SP of a unit; the context fields below are valid
-``ux_lsb``        1      Bit 0 of the unit column, for the above-line slot map
-``av_above_left`` 1      Effective availability (interface, section 4)
-``av_above``      1
-``av_above_right``1
-``av_left``       1
-``x4``            4      SP left edge / 4, within the unit
-``y4``            4      SP top edge / 4
-``log2w``         2      SP width 4 << log2w
-``log2h``         2      SP height 4 << log2h
-``modes``         42     Six candidate modes, 7 bits each, candidate 0 lowest
-``cu_last``       1      Last SP of its CU
-``unit_last``     1      Last SP of the CU flagged ``last``
-================  =====  ========================================================
+==================  =====  ========================================================
+Field               Bits   Meaning
+==================  =====  ========================================================
+``unit_first``      1      First SP of a unit; the context fields below are valid
+``ux_lsb``          1      Bit 0 of the unit column, for the above-line slot map
+``av_above_left``   1      Effective availability (interface, section 4)
+``av_above``        1
+``av_above_right``  1
+``av_left``         1
+``x4``              4      SP left edge / 4, within the unit
+``y4``              4      SP top edge / 4
+``log2w``           2      SP width 4 << log2w
+``log2h``           2      SP height 4 << log2h
+``modes``           42     Six candidate modes, 7 bits each, candidate 0 lowest
+``cu_last``         1      Last SP of its CU
+``unit_last``       1      Last SP of the CU flagged ``last``
+==================  =====  ========================================================
 
 The links between the units are given in the following table.
 

@@ -24,6 +24,7 @@ R03    3d96adf    Global placement    141,268   -14.3     -0.23     +16.8     n/
                   Detailed placement            +20.1     0.00      +11.2                        28,134
 =====  =========  ==================  ========  ========  ========  ========  =====  =========  ========
 
-R01 slacks are the synthesis estimate before any repair. R02 ran on the
+Run R04, the throughput at 4, 8 and 12 lanes, is a simulation run and
+has its own record. R01 slacks are the synthesis estimate before any repair. R02 ran on the
 loop RTL as first integrated at eight lanes, before it was committed. Each
 run's record gives the paths, the diagnosis and the fix.
