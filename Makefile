@@ -144,12 +144,12 @@ detail_place: $(BUILD)/detail_place.odb
 
 $(BUILD)/clock_tree.odb: $(BUILD)/clock_tree.sum
 	$(call layout_stage,clock_tree,LAYOUT_FROM=$(BUILD)/detail_place.odb LAYOUT_THREADS=$(THREADS))
-	@grep -h -E '^(clock_tree|clock_arrival|repair_cells)' $(BUILD)/clock_tree.log || true
+	@grep -h -E '^(clock_tree|clock_arrival|unread_inputs|repair_cells)' $(BUILD)/clock_tree.log || true
 clock_tree: $(BUILD)/clock_tree.odb
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.sum
 	$(call layout_stage,global_route,LAYOUT_FROM=$(BUILD)/clock_tree.odb LAYOUT_THREADS=$(THREADS))
-	@grep -h -E '^(overflow|congestion|repair_cells)' $(BUILD)/global_route.log || true
+	@grep -h -E '^(overflow|global_route:|repair_cells)' $(BUILD)/global_route.log || true
 global_route: $(BUILD)/global_route.odb
 
 $(BUILD)/detail_place.png: $(BUILD)/detail_place.odb flow/picture.tcl

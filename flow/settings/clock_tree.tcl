@@ -1,0 +1,37 @@
+# ============================================================================
+# clock_tree.tcl
+# Clock trees, corners and post-tree repair
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Setup is repaired at the slow corner and hold at both. The macros have a
+# typical view alone, which both corners share.
+set fast_cell_libs [string map {_SS_ _FF_} $cell_libs]
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+set clock_root_buffer  BUFx24_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew     30         ;# ps, the port registers' window at sign-off
+set clock_max_slew     60         ;# ps at register clock pins
+
+# The platform prices clock wires at M2 values, about 51 ohm/um, while the
+# trunks route on M5 at 19 ohm/um
+set clock_wire_layer   M5
+
+# Macro clock pins leave the tree while it is built, and then join the
+# nearest ungated leaf net of the register tree
+set macro_clock_pin    clk
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The macro inputs need 50 ps of hold at every corner, which the Liberty
+# gives. The margin covers the change from estimated to extracted wires.
+set hold_margin        10

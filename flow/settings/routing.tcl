@@ -1,0 +1,34 @@
+# ============================================================================
+# routing.tcl
+# Global routing capacity and repair
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Capacity
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks held back from global routing for the
+# detailed router. M2 is held back most, because the cell pins and the
+# vias down to the M1 rails take much of it. The reserved M7 tracks are
+# obstructions already, so M7 takes only the usual share on top. The
+# overflow at these values lies in the transform between the transpose
+# macros, where placement is too dense, and lower values would only hide
+# it.
+set layer_adjustments {
+  M2  0.50
+  M3  0.30
+  M4  0.20
+  M5  0.20
+  M6  0.20
+  M7  0.20
+}
+
+set congestion_iterations  50
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Setup repair on global routes is skipped when the miss is larger than
+# this, since such a miss needs a change of placement or logic
+set route_repair_limit     -300   ;# ps, about a third of the period
