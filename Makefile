@@ -275,7 +275,8 @@ signoff_quick:
 
 # The project's own checks, each seen to fail on a damaged input. The stage
 # checks of the flow must each stop their fault. The floorplan faults damage
-# one thing for each check, and every check must fail. The slice fault moves
+# one thing for each check, and every check must fail, the reserved-track
+# check also on a routed signal wire. The slice fault moves
 # one site by 5 um.
 check_tests: $(BUILD)/global_place.odb
 	LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/func.sdc LAYOUT_FROM=$(BUILD)/global_place.odb \
@@ -286,7 +287,8 @@ check_tests: $(BUILD)/global_place.odb
 	CHECK_FAULTS=tests/cases/floorplan/faults.tcl \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_faults.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/check_faults.log; \
-	  test $$status -ne 0 && test $$(grep -c '^FAIL' $(BUILD)/check_faults.log) -eq 8
+	  test $$status -ne 0 && test $$(grep -c '^FAIL' $(BUILD)/check_faults.log) -eq 8 \
+	    && grep -q '^  scan_en has M7 metal on a reserved track' $(BUILD)/check_faults.log
 
 check_tests_slices: $(BUILD)/detail_place.odb
 	awk 'NR == 2 { $$2 = $$2 + 5.0 } { print }' $(BUILD)/slice_sites.txt > $(BUILD)/slice_sites_fault.txt

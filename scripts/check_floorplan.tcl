@@ -424,6 +424,45 @@ proc on_reserved {lo hi} {
   return 0
 }
 
+# M7 boxes of one routed shape, as {x_lo x_hi y}. A via's boxes are relative
+# to its origin, which lies off the shape's box by the lowest box corner.
+proc shape_m7_boxes {shape} {
+  if {![$shape isVia]} {
+    if {[[$shape getTechLayer] getName] eq "M7"} {
+      return [list [list [$shape xMin] [$shape xMax] [$shape yMin]]]
+    }
+    return {}
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  set boxes [$via getBoxes]
+  set low_x {}
+  set low_y {}
+  foreach box $boxes {
+    if {$low_x eq "" || [$box xMin] < $low_x} {
+      set low_x [$box xMin]
+    }
+    if {$low_y eq "" || [$box yMin] < $low_y} {
+      set low_y [$box yMin]
+    }
+  }
+  set origin_x [expr {[$shape xMin] - $low_x}]
+  set origin_y [expr {[$shape yMin] - $low_y}]
+  set result {}
+  foreach box $boxes {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M7"} {
+      lappend result [list [expr {$origin_x + [$box xMin]}] [expr {$origin_x + [$box xMax]}] \
+        [expr {$origin_y + [$box yMin]}]]
+    }
+  }
+  return $result
+}
+
+set paths      [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 set m7_shapes {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -444,9 +483,12 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M7"} {
-        lappend m7_shapes [list [$net getName] [$shape xMin] [$shape xMax] [$shape yMin]]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        foreach box [shape_m7_boxes [$path_shape cget -shape]] {
+          lappend m7_shapes [concat [list [$net getName]] $box]
+        }
       }
     }
   }

@@ -105,3 +105,14 @@ set swire [odb::dbSWire_create $vdd ROUTED]
 set m7    [$tech findLayer M7]
 set x     [expr {round(0.016 * $dbu)}]
 odb::dbSBox_create $swire $m7 [expr {$x - 16}] [$die yMin] [expr {$x + 16}] [$die yMax] STRIPE
+
+# reserved_tracks, routed: a signal wire on M7 along the second reserved
+# track, which the check must name apart from the strap
+set net [$block findNet scan_en]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath $m7 ROUTED
+set x [expr {$x + $m7_reserved_every * round(0.064 * $dbu)}]
+$encoder addPoint $x [expr {[$die yMin] + 2 * $dbu}]
+$encoder addPoint $x [expr {[$die yMin] + 6 * $dbu}]
+$encoder end
