@@ -7,8 +7,11 @@
 # PLATFORM_DIR set. The top feeds the block from bumps of 16 um on a 50 um
 # checkerboard, VDD and VSS alternating, the first at (25, 25) um. Each
 # bump becomes feed points on the M9 straps of its net under it, one at its
-# centre line and one at each of its edges. The output is a TOML file that
-# the sign-off configuration includes.
+# centre line and one at each of its edges. A bump whose pad reaches over
+# the block's edge feeds the straps under the part inside, so the edge
+# rows and columns count wherever the pad overlaps the die, not only where
+# its centre lies inside. The output is a TOML file that the sign-off
+# configuration includes.
 
 set here [file dirname [info script]]
 source [file join $here .. flow settings views.tcl]
@@ -48,17 +51,21 @@ foreach net {VDD VSS} {
 set points(VDD) {}
 set points(VSS) {}
 set column 0
-for {set x $first} {$x < $die_w} {set x [expr {$x + $bump_pitch}]} {
+set reach [expr {$bump_size / 2}]
+for {set x $first} {$x - $reach < $die_w} {set x [expr {$x + $bump_pitch}]} {
   set row 0
-  for {set y $first} {$y < $die_h} {set y [expr {$y + $bump_pitch}]} {
+  for {set y $first} {$y - $reach < $die_h} {set y [expr {$y + $bump_pitch}]} {
     set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
     foreach strap $straps($net) {
-      if {abs($strap - $x) > $bump_size / 2} {
+      if {abs($strap - $x) > $reach} {
         continue
       }
-      foreach dy [list [expr {-$bump_size / 2}] 0 [expr {$bump_size / 2}]] {
+      foreach dy [list [expr {-$reach}] 0 $reach] {
         set py [expr {min(max($y + $dy, 0.0), $die_h)}]
-        lappend points($net) [format {["M9", %.3f, %.3f]} $strap $py]
+        set point [format {["M9", %.3f, %.3f]} $strap $py]
+        if {$point ni $points($net)} {
+          lappend points($net) $point
+        }
       }
     }
     incr row
