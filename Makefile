@@ -13,7 +13,7 @@ comma     := ,
 
 export PLATFORM_DIR
 
-.PHONY: model model_selftest cases cases_check lanes_cycles all synth floorplan global_place slice_place detail_place picture \
+.PHONY: model model_selftest cases cases_check lanes_cycles shapes_cycles all synth floorplan global_place slice_place detail_place picture \
         clock_tree global_route detail_route eco gds views \
         slice_report check_floorplan equiv early signoff_quick ci check_tests \
         check_tests_slices tools_check power_sources clock_report clock_report_fault sim_checks signoff clean FORCE
@@ -67,6 +67,23 @@ lanes_cycles:
 	    grep -q '^BENCH PASS' $$dir/$$test.log || exit 1; \
 	  done; \
 	done
+
+# Cycles a CU of each shape and split at the default LANES (design review,
+# R2, R3 and R12). The loop assertion fires on SPs over 64 samples, which
+# the review lists as open, and would stop the run there. The run therefore
+# raises the simulator's error limit, so the assertion is still checked and
+# its failures are counted. It also runs with +keep_going, so every sample
+# and write-back beat is still compared, differing beats are counted, and
+# the run prints its figures before it fails on them.
+shapes_cycles:
+	@dir=build/shapes; mkdir -p $$dir; \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 --top-module ipred_tb \
+	  --Mdir $$dir/obj -o ipred_tb tb/models/*.sv $(BENCH_FILES) > $$dir/build.log 2>&1 \
+	  || { tail -20 $$dir/build.log; exit 1; }; \
+	$$dir/obj/ipred_tb +test=shapes +keep_going +verilator+error+limit+1000000 > $$dir/shapes.log 2>&1; \
+	grep -h -E '^(FIGURE|BENCH)|ns\] [0-9]+ sample or write-back beats differed' $$dir/shapes.log; \
+	echo "loop assertion failures: $$(grep -c 'Assertion failed in ipred_tb.dut' $$dir/shapes.log)"; \
+	grep -q '^BENCH PASS' $$dir/shapes.log
 
 # ----------------------------------------------------------------------------
 # Stage inputs

@@ -395,6 +395,49 @@ static void build_modes(struct builder *builder)
   }
 }
 
+static void put_shape_cu(struct builder *builder, int x, int y, int w, int h, int isp, int last)
+{
+  struct cu_header header = make_cu(x, y, w, h, isp);
+  random_modes(&builder->rng, header.mode, 1);
+  random_types(&builder->rng, &header);
+  header.last = last;
+  put_cu(builder, &header, STYLE_NONZERO);
+}
+
+// Runs of CUs of one shape and split each, so that the bench can take the
+// cycles of a CU once a run has filled the pipeline.
+static void build_shapes(struct builder *builder)
+{
+  static const int large_isp[3] = { ISP_NONE, ISP_VERTICAL, ISP_HORIZONTAL };
+
+  builder->picture_width = 5;
+
+  // Units 0 to 2: four 32x32 CUs in Z order
+  for (int unit = 0; unit < 3; unit++) {
+    put_unit(builder, unit, 1);
+    for (int i = 0; i < 4; i++)
+      put_shape_cu(builder, 32 * (i & 1), 32 * (i >> 1), 32, 32, large_isp[unit], i == 3);
+  }
+
+  // Unit 3: eight 32x8 CUs down the left half, eight 16x16 in the right
+  put_unit(builder, 3, 1);
+  for (int i = 0; i < 8; i++)
+    put_shape_cu(builder, 0, 8 * i, 32, 8, ISP_HORIZONTAL, 0);
+  for (int i = 0; i < 8; i++) {
+    int x = 32 + 16 * (i & 1);
+    int y = 16 * (i >> 1);
+    put_shape_cu(builder, x, y, 16, 16, ISP_NONE, i == 7);
+  }
+
+  // Unit 4: sixteen 16x16 CUs in Z order, the top half split horizontally
+  put_unit(builder, 4, 1);
+  for (int i = 0; i < 16; i++) {
+    int x = 16 * ((i & 1) | ((i >> 1) & 2));
+    int y = 16 * (((i >> 1) & 1) | ((i >> 2) & 2));
+    put_shape_cu(builder, x, y, 16, 16, i < 8 ? ISP_HORIZONTAL : ISP_VERTICAL, i == 15);
+  }
+}
+
 static void put_dropped_cu(struct builder *builder, struct cu_header header)
 {
   random_types(&builder->rng, &header);
@@ -566,7 +609,11 @@ static const struct case_def cases[] = {
   { "malformed", 0x7001, 0, build_malformed,
     "Every malformed and out-of-order beat of the parser between normal units" },
   { "lbstall",   0x1001, 0, build_lbstall,
-    "The first two units of workload, for a stalled line buffer" }
+    "The first two units of workload, for a stalled line buffer" },
+  { "shapes",    0x8001, 0, build_shapes,
+    "Units (0,1) to (4,1) of a 5-unit-wide picture, runs of unsplit 32x32, 32x32 split "
+    "vertically and horizontally, 32x8 split in two, unsplit 16x16, and 16x16 split "
+    "each way, every coefficient non-zero" }
 };
 
 const int case_count = (int)(sizeof cases / sizeof cases[0]);

@@ -477,16 +477,21 @@ module ipred_tb;
   // Throughput runs
   // ==========================================================================
 
-  task automatic test_throughput(input string name, input string figure);
-    int unit_cycles;
-    int bound;
-
+  // From power-on with the input full and the output always ready
+  task automatic run_fast_case(input string name);
     power_on_reset();
     set_traffic("fast");
     enable_block();
     load_case(name);
     start_case();
     finish_case(name, '0);
+  endtask
+
+  task automatic test_throughput(input string name, input string figure);
+    int unit_cycles;
+    int bound;
+
+    run_fast_case(name);
 
     if (u_sink.eou_cycles.size() < 2) begin
       fail($sformatf("case %s ended fewer than two units", name));
@@ -503,6 +508,84 @@ module ipred_tb;
     if (unit_cycles > bound) begin
       fail($sformatf("case %s: %0d cycles a CU, over the bound of %0d", name, unit_cycles,
                      bound));
+    end
+  endtask
+
+  // ==========================================================================
+  // Cycles by CU shape
+  // ==========================================================================
+
+  // Shape and split of a CU header, such as 32x8_horizontal
+  function automatic string cu_kind(input logic [159:0] header);
+    string split;
+
+    case (header[13:12])
+      2'd0:    split = "none";
+      2'd1:    split = "horizontal";
+      default: split = "vertical";
+    endcase
+    return $sformatf("%0dx%0d_%s", 4 << header[9:8], 4 << header[11:10], split);
+  endfunction
+
+  // The cycles of a CU run from the last sample beat of the CU before it to
+  // its own last beat. The figure of a kind is their mean, rounded down, over
+  // the CUs that follow a CU of the same kind, so that the first CU of each
+  // run, which carries the change of kind and the pipeline fill, is left out.
+  task automatic test_shapes();
+    string name;
+    string kinds [$];
+    string order [$];
+    int    total [string];
+    int    count [string];
+    int    cycles;
+    int    figure;
+    int    bound;
+
+    name = (case_name != "") ? case_name : "shapes";
+    run_fast_case(name);
+
+    // Kind of every CU, in stream order
+    for (int i = 0; i < u_coef.beat_count; i++) begin
+      if (u_coef.beats[i][159:157] == 3'd2) begin
+        kinds.push_back(cu_kind(u_coef.beats[i]));
+      end
+    end
+    if (kinds.size() != u_sink.eoc_cycles.size()) begin
+      fail($sformatf("case %s: %0d CU headers against %0d CU ends", name, kinds.size(),
+                     u_sink.eoc_cycles.size()));
+    end
+
+    // Steady-state cycles by kind
+    for (int i = 0; i < kinds.size(); i++) begin
+      cycles = (i > 0) ? u_sink.eoc_cycles[i] - u_sink.eoc_cycles[i - 1] : 0;
+      if (!total.exists(kinds[i])) begin
+        order.push_back(kinds[i]);
+        total[kinds[i]] = 0;
+        count[kinds[i]] = 0;
+      end
+      if (i > 0 && kinds[i] == kinds[i - 1]) begin
+        total[kinds[i]] = total[kinds[i]] + cycles;
+        count[kinds[i]] = count[kinds[i]] + 1;
+      end
+      $display("[%0.3f ns] CU %0d %s ended at cycle %0d, %0d cycles", $realtime, i, kinds[i],
+               u_sink.eoc_cycles[i], cycles);
+    end
+
+    $display("FIGURE lanes %0d", ipred_pkg::LANES);
+    foreach (order[k]) begin
+      if (count[order[k]] == 0) begin
+        fail($sformatf("case %s: no %s CU follows another", name, order[k]));
+        continue;
+      end
+      figure = total[order[k]] / count[order[k]];
+      $display("FIGURE shape_cycles_%s %0d", order[k], figure);
+
+      // Four SPs of 64 samples, each within the 28-cycle loop
+      bound = 4 * (28 + 64 / ipred_pkg::LANES);
+      if ((order[k] == "16x16_horizontal" || order[k] == "16x16_vertical") && figure > bound) begin
+        fail($sformatf("case %s: %0d cycles a %s CU, over the bound of %0d", name, figure,
+                       order[k], bound));
+      end
     end
   endtask
 
@@ -1304,6 +1387,7 @@ module ipred_tb;
     case (test_name)
       "workload":   test_throughput("workload", "isp_unit_cycles");
       "vertical":   test_throughput("vertical", "vertical_unit_cycles");
+      "shapes":     test_shapes();
       "random":     test_random();
       "edges":      test_case("edges", "random");
       "modes":      test_modes();

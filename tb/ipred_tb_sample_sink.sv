@@ -24,6 +24,7 @@ module ipred_tb_sample_sink
   int          expected_count = 0;
   int          received       = 0;
   int          eou_cycles [$];
+  int          eoc_cycles [$];
   int          last_cycle     = -1;
 
   bit          armed          = 1'b0;
@@ -57,6 +58,7 @@ module ipred_tb_sample_sink
     received   = 0;
     last_cycle = -1;
     eou_cycles.delete();
+    eoc_cycles.delete();
   endtask
 
   // Number of beats up to and including the given end-of-unit flag
@@ -100,6 +102,9 @@ module ipred_tb_sample_sink
           mismatch($sformatf("sample beat %0d at cycle %0d\n  expected %h (%s)\n  got      %h (%s)",
                          received, cycle, expected[received], describe(expected[received]),
                          smp_data, describe(smp_data)));
+        end
+        if (smp_data[91]) begin
+          eoc_cycles.push_back(cycle);
         end
         if (smp_data[92]) begin
           eou_cycles.push_back(cycle);
