@@ -167,7 +167,10 @@ module apred_loader
 
   // An SP of one block row right below the previous one, of the same shape,
   // keeps the previous column words one block higher and reads only the
-  // new rows at the far end, and the corner block again for its rows
+  // new rows at the far end, and the corner block again for its rows. The
+  // template block is read again too. The distance-2 column holds entries
+  // 4 to 35 alone, so its top block is never shifted in, and after eight
+  // shifts its template rows would be stale.
   assign shift_col = accept && have_sp && !sp_desc.unit_first && (sp_desc.x4 == cur_desc.x4)
                   && (sp_desc.log2w == cur_desc.log2w) && (sp_desc.log2h == cur_desc.log2h)
                   && (cur_desc.log2h == 2'd0) && (sp_desc.y4 == cur_desc.y4 + 4'd1);
@@ -294,7 +297,7 @@ module apred_loader
     end else if (state == PREP) begin
       for (int e = 0; e < 72; e++) begin
         col_need[e] <= (e >= 1) && (7'(e) <= cur_length + 7'd3) && avail_col[e / 4] && !prev_col[e / 4]
-                    && !(shifted && (e >= 4) && (7'(e) < cur_length));
+                    && !(shifted && (e >= 8) && (7'(e) < cur_length));
       end
       for (int g = 0; g < 18; g++) begin
         row_need[1][g] <= (g >= 1) && (5'(g) <= row1_top) && avail_row[g] && !prev_row[g];
