@@ -9,7 +9,10 @@
 
 THREADS ?= 4
 
-LAYOUT_RUN := laypnr -exit
+# Steps that need the layout tool's own commands stand in a hook file,
+# which the routing stages source
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_RUN   := LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -exit
 
 # Every tool that the flow and its checks call must be on the path
 FLOW_TOOLS := gatesyn laypnr eqcheck poppy openroad klayout signoff

@@ -1,0 +1,35 @@
+# ============================================================================
+# layout_hooks.tcl
+# Layout steps that use the router's own commands
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+proc even_clock_trees {max_skew} {
+  repair_clock_tree -max_skew $max_skew
+}
+
+# On a routed design each round is rerouted and extracted. Rounds are
+# judged by skew, because the hold misses that a round adds are repaired
+# right after it, and a round judged by slack was taken back for 5 ps of
+# hold while it halved the slew.
+proc even_routed_clock_trees {max_slew max_skew extract_args} {
+  repair_clock_tree -max_slew $max_slew -max_skew $max_skew -judge_by skew -extract_args $extract_args
+}
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+# Setup repair keeps each cell's threshold, so that the SLVT share stays
+# within its limit without swaps that would need the wires again
+proc repair_routed {rounds setup_margin hold_margin extract_args {more_rounds 0}} {
+  set options [list -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args $extract_args -repair_args {-skip_vt_swap}]
+  if {$more_rounds} {
+    lappend options -more_rounds
+  }
+  repair_routed_timing {*}$options
+}
