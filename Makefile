@@ -127,19 +127,19 @@ $(BUILD)/clock_tree.sum: FORCE | $(BUILD)/detail_place.odb
 
 $(BUILD)/global_route.sum: FORCE | $(BUILD)/clock_tree.odb
 	$(call inputs_sum,$(BUILD)/clock_tree.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
-	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/global_route.tcl)
+	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/global_route.tcl $(LAYOUT_HOOKS))
 
 $(BUILD)/detail_route.sum: FORCE | $(BUILD)/global_route.odb
 	$(call inputs_sum,$(BUILD)/global_route.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
-	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/detail_route.tcl)
+	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/detail_route.tcl $(LAYOUT_HOOKS))
 
 $(BUILD)/eco.sum: FORCE | $(BUILD)/detail_route.odb
 	$(call inputs_sum,$(BUILD)/detail_route.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
-	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/eco.tcl)
+	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/eco.tcl $(LAYOUT_HOOKS))
 
 $(BUILD)/eco_shift.sum: FORCE | $(BUILD)/eco.odb
 	$(call inputs_sum,$(BUILD)/eco.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
-	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/eco.tcl)
+	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/eco.tcl $(LAYOUT_HOOKS))
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -405,11 +405,13 @@ sim_checks: $(BUILD)/global_place.odb
 # signoff/pending lists leave its verdict OPEN. Every step runs, and the
 # target fails when any of them fails.
 SIGNOFF_JOBS ?= 3
+SIGNOFF_RECORD ?=
 OWN_CHECKS := scan_shift reset_x reset_x_netlist clock_report scan_shift_fault reset_x_fault clock_report_fault
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	@failed=0; \
 	echo "=== signoff"; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) signoff/ipred.toml \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) $(if $(SIGNOFF_RECORD),--record) \
+	  signoff/ipred.toml \
 	  || { failed=$$((failed + 1)); echo "=== signoff failed"; }; \
 	for step in $(OWN_CHECKS) "slice_report SLICE_STAGE=eco_shift" "check_floorplan CHECK_STAGE=eco_shift"; do \
 	  echo "=== $$step"; \

@@ -99,10 +99,14 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  lappend leaves [list $net $x $y]
+  lappend leaves [list $net $x $y $inst]
 }
 
-# Each macro joins the leaf nearest its clock pin
+# Each macro takes a buffer of its own beside the leaf driver nearest its
+# clock pin, fed from that driver's input. On the leaf net itself the 25 fF
+# pin and its long wire slowed the leaf's flops to 93 ps at TT (run R11).
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_index 0
 foreach {iterm name} $macro_pins {
   set box [$iterm getBBox]
   set px  [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -110,23 +114,35 @@ foreach {iterm name} $macro_pins {
   set best ""
   set best_distance 0
   foreach leaf $leaves {
-    lassign $leaf net x y
+    lassign $leaf net x y driver
     if {[clock_source $net] ne $name} {
       continue
     }
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "clock_tree: no ungated leaf of $name for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "clock_tree: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  lassign $best leaf_net x y driver
+
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_index]
+  set macro_net [odb::dbNet_create $block clknet_macro_$macro_index]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr macro_index
+  puts [format "clock_tree: %s on %s beside %s, %.1f um from its pin" [[$iterm getInst] getName] \
+    [$macro_net getName] [$leaf_net getName] [ord::dbu_to_microns $best_distance]]
 }
+global_connect
+detailed_placement
 
 set reports $build/clock_tree
 file mkdir $reports

@@ -14,9 +14,10 @@ estimate_parasitics -placement
 # tree's slew from every repair, so it is repaired here with the enable
 # free. The routed repair's extraction gave its nets no wire load, and the
 # sign-off found its pins up to 527 ps slow at SS (run R10), so its wires
-# are also kept short.
+# are also kept short. With 30 um wires three pins still reached 330 ps
+# against 320 (run R11), so slews are also repaired with a margin.
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 

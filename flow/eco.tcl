@@ -14,6 +14,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/placement.tcl
 source $flow_dir/settings/clock_tree.tcl
 source $flow_dir/settings/routing.tcl
+source $::env(LAYOUT_HOOKS)
 
 if {[info exists ::env(LAYOUT_THREADS)]} {
   set_thread_count $::env(LAYOUT_THREADS)
@@ -44,11 +45,17 @@ extract_parasitics -for_timing -ext_model_file $rc_rules
 report_worst_slack -max
 report_worst_slack -min
 unset_dont_use $hold_delay_cells
-repair_routed_timing -rounds $eco_rounds -more_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $rc_rules] \
-  -repair_args {-skip_vt_swap}
+repair_routed $eco_rounds $eco_setup_margin $eco_hold_margin [list -ext_model_file $rc_rules] 1
 set_dont_use $hold_delay_cells
-limit_slvt_routed $rc_rules
+
+# Shift mode has slack to spare on nearly every path, and giving it back
+# there took SLVT from 26.5% to 0.3% of the cells (run R12), so the share is
+# held in func mode alone
+if {$stage eq "eco"} {
+  limit_slvt_routed $rc_rules
+} else {
+  puts [format "slvt_share %.1f%%" [expr {100.0 * [slvt_share]}]]
+}
 set cells_eco [expr {[llength [$block getInsts]] - $cells_routed}]
 
 filler_placement $fill_cells

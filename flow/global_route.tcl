@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/placement.tcl
 source $flow_dir/settings/clock_tree.tcl
 source $flow_dir/settings/routing.tcl
+source $::env(LAYOUT_HOOKS)
 
 if {[info exists ::env(LAYOUT_THREADS)]} {
   set_thread_count $::env(LAYOUT_THREADS)
@@ -82,13 +83,19 @@ if {$repair_setup || $hold_slack < $hold_margin} {
 
   # Detours in the crowded transform stretch some clock branches, so the
   # trees are evened out on the routed wires first
-  repair_clock_tree -max_skew $clock_max_skew
+  even_clock_trees $clock_max_skew
   if {$repair_setup} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
   }
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $hold_delay_cells
+
+  # Setup repair here sizes every cell together, and with threshold swaps it
+  # took SLVT from 23.2% to 26.6% of the cells (run R12), which no later
+  # stage could give back. Swaps are left to the tree's stage, and the share
+  # is held here too.
+  limit_slvt -global_routing
   detailed_placement
   check_placement
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt

@@ -21,9 +21,9 @@ proc slvt_share {} {
 
 # Repair takes SLVT cells freely, so slack to spare is given back to LVT
 # while SLVT is over its share of the cells
-proc limit_slvt {} {
+proc limit_slvt {{wires -placement}} {
   if {[slvt_share] > $::slvt_limit} {
-    estimate_parasitics -placement
+    estimate_parasitics $wires
     repair_timing -recover_power 100
   }
   puts [format "slvt_share %.1f%%" [expr {100.0 * [slvt_share]}]]

@@ -24,9 +24,10 @@ set clock_max_slew     60         ;# ps at register clock pins
 # trunks route on M5 at 19 ohm/um
 set clock_wire_layer   M5
 
-# Macro clock pins leave the tree while it is built, and then join the
-# nearest ungated leaf net of the register tree
+# Macro clock pins leave the tree while it is built, and then each is
+# driven by a buffer in parallel with the nearest ungated leaf driver
 set macro_clock_pin    clk
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -29,5 +29,6 @@ set_placement_padding -instances $padded -left $padding_sites -right $padding_si
 
 set max_fanout       24
 set max_wire_length  30     ;# um, for nets that later repairs do not see
+set slew_margin      20     ;# %, for the same nets
 set port_buffer      BUFx4_ASAP7_75t_L
 set setup_margin     0
