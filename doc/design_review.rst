@@ -22,15 +22,15 @@ No.   Failing case                                 Severity  Fix or reason for n
 R1    Template engine at 3 LANES and transform     High      Template engine at max(24, 3 LANES)         Bench run ``test=workload``; cycle runs at
       at 4 LANES multipliers miss                            filter lanes, transform at max(32,          LANES 4 and 12 (``make lanes_cycles``)
       4 (28 + 64 / LANES) for LANES below 7                  4 LANES) multipliers a stage
-R2    A 32x4 SP's 72-sample template predicted     High      Planned: template samples predicted as      RTL loop assertion in the random runs
-      after the last row overruns the 28-cycle               soon as their references exist. Not built:  (32x8 split in two, 32x32 split
-      loop                                                   prediction waits for the whole distance-3   vertically, unsplit 16x16 and 32x32);
-                                                             line, and SPs over 64 samples take up to    it fires, listed as open. Run R09
-                                                             43 cycles. A first overlap (run R09) cut    records the first attempt
-                                                             the SPs over the bound from 51 to 34 and
-                                                             was not landed
-R3    A residual buffer for a whole 32x32 SP       High      Buffer of two 64-sample SPs; larger SPs     ``test=random``, cycle counts in runs/
-      needs 16,384 flops                                     start on their first 64 residuals
+R2    A 32x4 SP's 72-sample template predicted     High      Planned: template samples predicted as      RTL loop assertion in the random and
+      after the last row overruns the 28-cycle               soon as their references exist. Not built:  ``test=shapes`` runs (32x8 split in
+      loop                                                   prediction waits for the whole distance-3   two, 32x32 split vertically, unsplit
+                                                             line, and SPs over 64 samples take up to    16x16 and 32x32); it fires, listed as
+                                                             43 cycles. Two overlaps (runs R09 and       open. Runs R09 and R13 record the
+                                                             R13) cut the SPs over the bound from 51     attempts
+                                                             to 34 and 32, and were not landed
+R3    A residual buffer for a whole 32x32 SP       High      Buffer of two 64-sample SPs; larger SPs     ``test=random``; cycle counts by CU shape
+      needs 16,384 flops                                     start on their first 64 residuals           (``make shapes_cycles``, run R12)
 R4    ``rst_n`` in a write-back burst leaves the   High      ``rst_n`` also resets the line buffer's     ``test=reset_core`` in each burst phase
       line buffer taking a command as data                   channel, the decoder and the loop filter;
                                                              the parser waits for a unit header
@@ -51,7 +51,8 @@ R10   Unit estimates below their own datapath      High      Estimates raised to
 R11   Port budgets left out clock-to-output and    Low       Budgets corrected; every port registered    Sign-off port budgets at every timing run
       setup                                                  at the edge
 R12   Transform-bound CUs contradict the loop      Low       Stated as transform-bound, no target        Cycle counts of unsplit 16x16 and 32x32
-      throughput claim                                                                                   CUs in runs/
+      throughput claim                                                                                   CUs, ``test=shapes`` and ``make
+                                                                                                         shapes_cycles`` (run R12)
 S1    128x128 CTUs in Z order: the left columns,   High      None yet. The specification restricts the   Listed as open in the README
       the corners and the below-left of later                block to 64x64 CTUs arriving in raster
       units are wrong                                        order. Support needs four packed column

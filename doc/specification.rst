@@ -330,6 +330,25 @@ SPs through the ping-pong transpose buffer. CUs with 16- or 32-point
 transforms in both directions are limited by the transform, about 1,024
 cycles a stage for 32x32, and no target covers them.
 
+The cycles per CU that the bench's shapes run measures at four lanes
+(``make shapes_cycles``) are given in the following table. Each is the
+mean over the CUs that follow a CU of the same kind, from one CU's last
+output beat to the next one's. Unsplit 32x32 CUs take about two stage
+times each, which suggests that the two stages do not overlap from one
+such CU to the next. That cause has not been traced.
+
+=============  ===============  ======
+CU             Split            Cycles
+=============  ===============  ======
+32x32          none             2,081
+32x32          vertical         1,048
+32x32          horizontal       1,045
+32x8           horizontal       256
+16x16          none             153
+16x16          horizontal       154
+16x16          vertical         166
+=============  ===============  ======
+
 6.3 Residual buffer
 -------------------
 
@@ -529,8 +548,11 @@ not exceed 4 (28 + 64 / LANES). The sign-off configuration is
 SDC clocks are named ``clk`` and ``pclk``. The block is flat, so the
 sign-off's timing is its flat timing.
 
-The RTL is frozen at the RTL of commit ``3d96adf``, and with it the
+The RTL was frozen at the RTL of commit ``3d96adf``, and with it the
 outline, 275.778 x 172.260 um (1.6009:1 at 54.02% starting utilization).
 A later change to the RTL needs a reason from a report, a review or a
-failing test. The loop bound of section 6.1, which the RTL misses for SPs
+failing test. One change followed, in commit ``f2d18c0``, because the
+shapes bench run failed: on an SP right below one of the same shape, the
+loader also reads the template block of the left columns again, since the
+distance-2 column's top block is never shifted in. The loop bound of section 6.1, which the RTL misses for SPs
 larger than 64 samples, is such a reason.
