@@ -69,12 +69,12 @@ lanes_cycles:
 	done
 
 # Cycles a CU of each shape and split at the default LANES (design review,
-# R2, R3 and R12). The loop assertion fires on SPs over 64 samples, which
-# the review lists as open, and would stop the run there. The run therefore
-# raises the simulator's error limit, so the assertion is still checked and
-# its failures are counted. It also runs with +keep_going, so every sample
-# and write-back beat is still compared, differing beats are counted, and
-# the run prints its figures before it fails on them.
+# R2, R3 and R12). It stands outside the bench's runs, whose number the
+# specification's limits cap at 12. The loop assertion fires on SPs over 64
+# samples, which the review lists as open, and would stop the run there.
+# The run therefore raises the simulator's error limit and runs with
+# +keep_going, so that every beat is still compared and the figures are
+# printed. It fails on a differing beat and on any assertion failure.
 shapes_cycles:
 	@dir=build/shapes; mkdir -p $$dir; \
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 --top-module ipred_tb \
@@ -82,8 +82,9 @@ shapes_cycles:
 	  || { tail -20 $$dir/build.log; exit 1; }; \
 	$$dir/obj/ipred_tb +test=shapes +keep_going +verilator+error+limit+1000000 > $$dir/shapes.log 2>&1; \
 	grep -h -E '^(FIGURE|BENCH)|ns\] [0-9]+ sample or write-back beats differed' $$dir/shapes.log; \
-	echo "loop assertion failures: $$(grep -c 'Assertion failed in ipred_tb.dut' $$dir/shapes.log)"; \
-	grep -q '^BENCH PASS' $$dir/shapes.log
+	failures=$$(grep -c 'Assertion failed in ipred_tb.dut' $$dir/shapes.log); \
+	echo "loop assertion failures: $$failures"; \
+	grep -q '^BENCH PASS' $$dir/shapes.log && test $$failures -eq 0
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -288,7 +289,7 @@ power_sources: $(BUILD)/floorplan.odb
 	@grep -h '^power_sources' $(BUILD)/power_sources.log
 
 signoff_quick:
-	$(SIGNOFF_RUN) --only lock,design,bench
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage
 
 # The project's own checks, each seen to fail on a damaged input. The stage
 # checks of the flow must each stop their fault. The floorplan faults damage
@@ -406,7 +407,8 @@ sim_checks: $(BUILD)/global_place.odb
 # target fails when any of them fails.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_RECORD ?=
-OWN_CHECKS := scan_shift reset_x reset_x_netlist clock_report scan_shift_fault reset_x_fault clock_report_fault
+OWN_CHECKS := scan_shift reset_x reset_x_netlist clock_report shapes_cycles scan_shift_fault reset_x_fault \
+              clock_report_fault
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	@failed=0; \
 	echo "=== signoff"; \

@@ -92,7 +92,6 @@
     "plusargs": [
       "+test=workload",
       "+test=vertical",
-      "+test=shapes",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=edges",

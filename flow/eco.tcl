@@ -56,6 +56,27 @@ if {$stage eq "eco"} {
 } else {
   puts [format "slvt_share %.1f%%" [expr {100.0 * [slvt_share]}]]
 }
+
+# Both modes hold the scan enable constant, which hides its nets from every
+# repair. The routed clock repair moves clock gates, and one enable net
+# then reached 21 pins at up to 477 ps against 320 ps at SS (run R12), so
+# the enable is freed here for a slew repair on the extracted wires, and
+# the nets that change are routed again.
+if {$stage eq "eco"} {
+  extract_parasitics -for_timing -ext_model_file $rc_rules
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+
+  extract_parasitics -for_timing -ext_model_file $rc_rules
+  unset_case_analysis [get_ports scan_en]
+  report_check_types -max_slew -violators > $reports/scan_enable_slew.txt
+  set_case_analysis 0 [get_ports scan_en]
+}
 set cells_eco [expr {[llength [$block getInsts]] - $cells_routed}]
 
 filler_placement $fill_cells

@@ -125,10 +125,3 @@ scheme = "qualified"
 from   = ["u_seq.u_regs.resp"]
 to     = ["u_seq.u_apb.prdata"]
 reason = "answer held by the core side until the request falls, taken in the APB domain only once the synchronized acknowledge is seen"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_seq.u_apb.*", "u_prst_sync.*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "scan chains that end on flops of the APB domain reach scan_out, which is read only in shift mode, where the clock mux runs that domain on clk"
