@@ -377,17 +377,17 @@ clock_report: $(CLOCK_DEF)
 	$(call clock_run,ff,FF,$(CLOCK_DEF))
 	@test $$(cat $(CLOCK_BUILD)/ss.status) -eq 0 && test $$(cat $(CLOCK_BUILD)/ff.status) -eq 0
 
-# The placed DEF before the tree has no clock buffers, so the skew of both
-# clocks must fail, where pclk passes on the tree. Constraints without pclk
-# must fail for the missing clock and for the APB registers that no clock
-# reaches.
+# The placed DEF before the tree has no clock buffers, so the clk skew must
+# fail. The 52 pclk registers can stay within the bar on a bare net (14.7
+# ps on R12's placement), so pclk's skew is not required to fail there; the
+# same bar check serves both clocks. Constraints without pclk must fail for
+# the missing clock and for the APB registers that no clock reaches.
 CLOCK_FAULT_DEF ?= $(BUILD)/detail_place.def
 
 clock_report_fault: $(CLOCK_FAULT_DEF) $(CLOCK_DEF)
 	$(call clock_run,no_tree,SS,$(CLOCK_FAULT_DEF))
 	$(call clock_run,no_pclk,SS,$(CLOCK_DEF),CLOCK_SDC=tests/cases/checks/clock_no_pclk.sdc)
-	@test $$(cat $(CLOCK_BUILD)/no_tree.status) -ne 0 && grep -q '^FAIL clk skew' $(CLOCK_BUILD)/no_tree.log \
-	  && grep -q '^FAIL pclk skew' $(CLOCK_BUILD)/no_tree.log
+	@test $$(cat $(CLOCK_BUILD)/no_tree.status) -ne 0 && grep -q '^FAIL clk skew' $(CLOCK_BUILD)/no_tree.log
 	@test $$(cat $(CLOCK_BUILD)/no_pclk.status) -ne 0 && grep -q '^FAIL pclk is a clock' $(CLOCK_BUILD)/no_pclk.log \
 	  && grep -q '^FAIL every register clock pin' $(CLOCK_BUILD)/no_pclk.log
 
