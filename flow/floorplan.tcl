@@ -24,19 +24,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The die is aspect_ratio times as wide as high, and its core, one margin
-# inside it, holds that area at the starting utilization:
-#   (a h - 2 m)(h - 2 m) = A / u
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set a $aspect_ratio
-set m $core_margin
-set b [expr {-2.0 * $m * ($a + 1)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_h [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_w [expr {round(($a * $die_h - 2 * $m) / $site_width) * $site_width}]
+# The outline was sized at RTL freeze so that the die is aspect_ratio times
+# as wide as high and its core, one margin inside it, holds the synthesized
+# area at the starting utilization, (a h - 2 m)(h - 2 m) = A / u. It is held
+# since, so that a later netlist keeps the frozen floorplan.
+set m      $core_margin
+set die_w  $die_width
+set die_h  $die_height
+set core_w [expr {round(($die_w - 2 * $m) / $site_width) * $site_width}]
 set core_h [expr {round(($die_h - 2 * $m) / $row_height) * $row_height}]
-set die_w  [expr {$core_w + 2 * $m}]
-set die_h  [expr {$core_h + 2 * $m}]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_w $die_h] \

@@ -108,6 +108,9 @@ if {$cell_area == 0.0 || $macro_area == 0.0} {
 if {abs($aspect - $aspect_ratio) > 0.005 * $aspect_ratio} {
   lappend problems [format "aspect %.4f, not %.2f" $aspect $aspect_ratio]
 }
+if {abs($die_w - $die_width) > 0.001 || abs($die_h - $die_height) > 0.001} {
+  lappend problems [format "die %.3f x %.3f um, not the frozen %.3f x %.3f" $die_w $die_h $die_width $die_height]
+}
 if {abs($start - $start_utilization) > 0.005} {
   lappend problems [format "start utilization %.4f, not %.2f" $start $start_utilization]
 }
