@@ -121,9 +121,12 @@ place_at [lindex $banks 3] $bank_east_x $core_ly R0
 # ----------------------------------------------------------------------------
 
 # At the north edge, centred on the die where the banks leave room, else
-# against the banks, facing across a channel for their port registers
-# above the reference array. A row piece left between them and the banks
-# must be long enough for its taps.
+# against the banks, with a channel between them above the reference array.
+# Both face east: the left-template macro's read data feeds the reference
+# array's multiplexers east of it, and facing west it sent those wires over
+# or around the macro (the floorplan check's orientation step, run R12). A
+# row piece left between them and the banks must be long enough for its
+# taps.
 set above [macros_matching fakeram7_128x64 *tmpl_above*]
 set left  [macros_matching fakeram7_128x64 *tmpl_left*]
 expect_macros $above 1 "above-template macro"
@@ -143,7 +146,7 @@ set left_x  [expr {$above_x + $template_w + $template_channel}]
 set template_north_y [expr {$core_uy - $template_h}]
 
 place_at $above $above_x $template_north_y MY
-place_at $left  $left_x  $template_north_y R0
+place_at $left  $left_x  $template_north_y MY
 
 # ----------------------------------------------------------------------------
 # Room in front of the pins
