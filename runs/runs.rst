@@ -38,17 +38,22 @@ R10    82db89b    Clock tree          n/a       +17.7     0.00      +10.0     n/
                   ECO in both modes             +17.1     0.00      +10.0               2,693      29,080
 R11    fde591c    Global route        n/a       -11.0     n/a       +10.0     11,852    n/a        29,056
                   ECO in both modes             +6.4      0.00      +10.0               0          29,059
+R12    bab1a55    Global route        n/a       +15.0     0.00      +10.0     6,934     n/a        29,357
+                  ECO in both modes             +10.3     0.00      +12.1               0          29,387
+R14    5ed376f    Global route        n/a       -1.3      -0.00     +10.0     7,690     n/a        29,256
+                  ECO in both modes             +24.5     0.00      +10.0               0          29,300
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
 
 R05 gives the cells that each stage added to R03's placement. R06 is the
 power grid's run, on R03's netlist with the earlier floorplan, and its
 overflow comes from a scratch global route of its clock tree database.
 R07 was a series of nine trials at global route, of which R07h was also
-routed in detail, and its record gives all of them. R08, R10 and R11 ran
-from the netlist to GDS. R08's sign-off run is in its record, R10's
-findings are in R11's, and R11 is ``make signoff`` from a clean checkout. R04 (the
-throughput at 4, 8 and 12 lanes) and R09 (the first attempt at the loop
-bound) are simulation runs with records of their own. R01 slacks are the
+routed in detail, and its record gives all of them. R08, R10, R11, R12 and
+R14 ran from the netlist to GDS. R08's sign-off run is in its record,
+R10's findings are in R11's, and R11, R12 and R14 are ``make signoff`` from
+a clean checkout. R04 (the throughput at 4, 8 and 12 lanes), R09 and R13
+(the attempts at the loop bound) are simulation runs with records of their
+own. R01 slacks are the
 synthesis estimate before any repair, and R02 ran on the loop RTL as first
 integrated at eight lanes, before it was committed. Each run's record
 gives the paths, the diagnosis and the fix.
