@@ -1,0 +1,129 @@
+.. ============================================================================
+.. r14_signoff.rst
+.. Sign-off run with the frozen outline and recorded figures
+.. ============================================================================
+
+=====================================================
+R14 Sign-off run with the frozen outline, recorded
+=====================================================
+
+1 Run
+=====
+
+``make signoff THREADS=8 SIGNOFF_JOBS=3 SIGNOFF_RECORD=1`` ran on a fresh
+clone of commit ``5ed376f``, with an empty build folder, and wrote
+``runs/signoff.csv``. It follows R12 with these changes:
+
+* The ECO stage repairs the scan-enable slew on the extracted wires, with
+  the enable freed.
+* The outline is held at its frozen 275.778 x 172.260 um (53.95% starting
+  utilization on the present netlist), and the floorplan check fails any
+  other size.
+* The left-template macro faces east, toward the reference array's
+  multiplexers that read it.
+* The shapes run leaves the bench's list and runs among the own checks.
+
+A run of commit ``cc9ab48``, without the last two changes, was stopped
+after its flow, since R12's floorplan check and CI's had shown both faults.
+
+2 Flow
+======
+
+The flow's own figures are given in the following table, in the router's
+timing with both corners loaded in one session.
+
+==================  ========  ========  ========  ========  ==========
+Stage               Setup ps  Hold ps   Overflow  Area um2  SLVT
+==================  ========  ========  ========  ========  ==========
+Global route        -1.3      +10.0     7,690     29,256    24.2%
+Detailed route      +24.5     +11.8     n/a       29,293    24.2%
+ECO, func           +24.5     +10.0     n/a       29,295    24.2%
+ECO, shift          n/a       +11.8     n/a       29,300    24.2%
+==================  ========  ========  ========  ========  ==========
+
+The router's final check found no violation and no antenna violation. The
+scan-enable repair of the ECO stage found 29 nets over the limit less its
+20% margin, resized 23 cells and added 25 buffers, and left no pin over
+its limit with the enable free.
+
+3 Sign-off
+==========
+
+The sign-off command's results are given in the following table, in the
+order in which they ended.
+
+===========  ======  ============================================================
+Check        Result  Lines of the report and the cause
+===========  ======  ============================================================
+size         PASS    2 of 2, 141,004 synthesized cells against 150,000
+structure    PASS    7 of 7
+placement    PASS    4 of 4
+design       PASS    14 of 14, 12 bench runs
+coverage     OPEN    random seed 1 stops on the loop assertion
+grid         PASS    7 of 7
+equiv        PASS    6 of 6, scan held off
+crossings    FAIL    6 of 7; ``u_seq.u_apb.op_write`` (pclk) reaches
+                     ``scan_out[7]`` (clk) with no entry, since a chain ends on
+                     it on this layout. The entry was restored after the run
+lvs          PASS    7 of 7
+rtl          PASS    7 of 7; 1,932 of 74,359 compare points rest on 20,000
+                     random cycles
+bench        OPEN    11 of 16, the five runs that stop on the loop assertion
+power        PASS    4 of 4
+electrical   PASS    13 of 13, every slew, capacitance and fanout limit in both
+                     modes at SS, TT and FF
+parasitics   PASS    3 of 3
+slack        PASS    36 of 36, setup and hold in both modes at SS, TT and FF
+corners      PASS    11 of 11
+ir           FAIL    1 of 2; VDD 2.0117% (14.1 mV) at ``u_recon.u_rbank[3]``
+                     (266.3, 22.3); VSS 1.67% passes
+macros       PASS    11 of 11
+routing      PASS    6 of 6
+gatesim      PASS    24 of 24
+drc          PASS    3 of 3; the deck on 101 of the die's 504 windows, 84,630
+                     markers in 17 rules that stock blocks break too
+mutants      n/a     still running when this record was written
+clocks       n/a     still running when this record was written
+===========  ======  ============================================================
+
+The lines of the report that carry the two failures were:
+
+.. code-block:: text
+
+   FAIL  crossings    6 of 7 items passed, 1047 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_seq.u_apb.op_write (pclk) to scan_out[7] (clk)
+   FAIL  ir           1 of 2 items passed, 2446 s
+           fail drop/VDD: 2.0117 % (at most 2), 14.1 mV at u_recon.u_rbank[3].u_ram (266.338, 22.272)
+   PASS  electrical   13 of 13 items passed, 2416 s
+   PASS  slack        36 of 36 items passed, 2427 s
+
+4 Own checks
+============
+
+The project's own checks start after the sign-off command ends, and had
+not reported when this record was written. R12's figures stand for them
+until they do: scan shift and both four-state runs passed, the slice
+report gave 0.000 um, and the clock report gave 47.1 ps of skew over all
+registers at SS against 30 ps. On the global placement of this commit
+CI's floorplan check passed every step, the frozen outline and the
+orientation included.
+
+5 Diagnosis
+===========
+
+The scan-enable slew and the clock slew are closed, and setup and hold
+are met at every corner in both modes. The VDD drop rose from 1.94% to
+2.01% at the south-east bank with the new placement. The bank macros draw
+3 mW each at the die's east edge, between bump columns, and a finer M9
+feed there, or a rule that keeps the bank's neighbours away from its
+straps, would be the next step. The scan-out crossing entry that R12 had
+matched nothing now would have matched: a chain ends on
+``u_seq.u_apb.op_write``. The entry is back, with a note that the scan
+reorder decides whether it matches. A stitch that never ends a chain in
+the APB domain would remove the dependence.
+
+6 Not checked
+=============
+
+The timing with every reserved M7 track filled (design review, S3) was
+not run.
