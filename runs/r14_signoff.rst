@@ -82,9 +82,26 @@ routing      PASS    6 of 6
 gatesim      PASS    24 of 24
 drc          PASS    3 of 3; the deck on 101 of the die's 504 windows, 84,630
                      markers in 17 rules that stock blocks break too
-mutants      n/a     still running when this record was written
-clocks       n/a     still running when this record was written
+mutants      PASS    2 of 2; survivors 5 and 25 over all modules, 94, 100, 101,
+                     105, 108 and 109 in control logic
+exceptions   PASS    3 of 3
+constrained  PASS    19 of 19
+clocks       PASS    13 of 13, every clock pin within 60 ps at TT
+sdc          PASS    21 of 21
+goals        PASS    1 of 1, isp_unit_cycles 159 against 176
+record       N/A     18 figures written to ``runs/signoff.csv``
 ===========  ======  ============================================================
+
+The verdict and the main figures were:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ipred (not signed off): 23 passed; failed: crossings, ir;
+   open: bench, coverage; not applicable: lock, frozen, antenna, rebuilt,
+   levels, faults, record
+   figures: bench_isp_unit_cycles=159 synth_cells=1.41e+05 die_area_um2=47506
+   cell_area_um2=24160 wire_length_um=1.5331e+06 power_mw=98.398
+   period_ns=0.943 setup_slack_ns=0.030796 hold_slack_ns=0.010095
 
 The lines of the report that carry the two failures were:
 
