@@ -75,6 +75,34 @@ proc scan_out_pin {bterm} {
   }
 }
 
+# The port or the cell that a clock net comes from, through repeaters and
+# clock gates
+proc clock_root {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[is_repeater $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+}
+
 proc join_pin {pin net} {
   if {[$pin getNet] ne "NULL"} {
     $pin disconnect
@@ -85,6 +113,7 @@ proc join_pin {pin net} {
 set report [open $build/clock_tree/scan_chains.txt w]
 set hops_before 0
 set hops_after 0
+set moved_ends 0
 set chain 0
 while {[set in_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
 
@@ -122,6 +151,26 @@ while {[set in_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     }
     set previous $leaf
   }
+  # The last flop drives scan_out, which is timed on clk. A chain that
+  # ended on a flop of the APB domain would add a crossing to the port, so
+  # the last leaf of clk's own tree goes to the end.
+  set leaves [dict keys $groups]
+  set last_clk ""
+  foreach leaf $leaves {
+    if {[clock_root [$block findNet $leaf]] eq "clk"} {
+      set last_clk $leaf
+    }
+  }
+  if {$last_clk eq ""} {
+    error "scan_reorder: chain $chain has no flop on the clk tree"
+  }
+  if {$last_clk ne [lindex $leaves end]} {
+    set members [dict get $groups $last_clk]
+    dict unset groups $last_clk
+    dict set groups $last_clk $members
+    incr moved_ends
+  }
+
   set order {}
   dict for {leaf members} $groups {
     foreach item $members {
@@ -173,4 +222,4 @@ while {$found} {
     }
   }
 }
-puts "scan_reorder: $chain chains, $hops_before hops between leaves before and $hops_after after, $removed repeaters removed"
+puts "scan_reorder: $chain chains, $hops_before hops between leaves before and $hops_after after, $moved_ends ends moved to the clk tree, $removed repeaters removed"

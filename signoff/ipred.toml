@@ -126,11 +126,3 @@ from   = ["u_seq.u_regs.resp"]
 to     = ["u_seq.u_apb.prdata"]
 reason = "answer held by the core side until the request falls, taken in the APB domain only once the synchronized acknowledge is seen"
 
-# The scan reorder decides which flops end the chains, so this entry
-# matches on some layouts only (R11 and R14, not R12)
-[[crossing]]
-scheme = "other"
-from   = ["u_seq.u_apb.*", "u_prst_sync.*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "scan chains that end on flops of the APB domain reach scan_out, which is read only in shift mode, where the clock mux runs that domain on clk"
