@@ -103,6 +103,13 @@ place_at [lindex $xpose 3] $east_x $lower_y R0
 # pins west, towards the middle band between the pairs that holds the
 # adders and the output logic. The channel between the two banks of a pair
 # holds the port registers of the east one.
+#
+# The south pair stands bank_south_lift above the core edge. No M8 strap
+# crosses a macro edge, so a bank is fed only down the M9 straps over it.
+# Flush with the edge, the south-east bank, far from the VDD bumps, drew
+# its whole current from the north and dropped 2.01% (run R14). The rows
+# below the pair carry M8 under both banks and feed them from the south
+# as well.
 set banks [macros_matching fakeram_256x64 *rbank*]
 expect_macros $banks 4 "reconstruction banks"
 lassign [master_size [lindex $banks 0]] bank_w bank_h
@@ -113,8 +120,8 @@ set bank_north_y [expr {$core_uy - $bank_h}]
 
 place_at [lindex $banks 0] $bank_west_x $bank_north_y R0
 place_at [lindex $banks 1] $bank_east_x $bank_north_y R0
-place_at [lindex $banks 2] $bank_west_x $core_ly R0
-place_at [lindex $banks 3] $bank_east_x $core_ly R0
+place_at [lindex $banks 2] $bank_west_x [expr {$core_ly + $bank_south_lift}] R0
+place_at [lindex $banks 3] $bank_east_x [expr {$core_ly + $bank_south_lift}] R0
 
 # ----------------------------------------------------------------------------
 # Template lines, north centre

@@ -36,6 +36,7 @@ set xpose_gap          16.2       ;# between the two macros of a transpose colum
 set template_channel   17.28      ;# port registers between the two template macros
 set template_to_banks  4.32       ;# between the templates and the north banks
 set bank_channel       17.28      ;# port registers of the east bank of a pair
+set bank_south_lift    8.64       ;# rows under the south banks, for their supply
 set m4_track_pitch     0.048      ;# macro pins on the M4 tracks, offset as the pins
 
 # ----------------------------------------------------------------------------
