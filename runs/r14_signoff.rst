@@ -117,27 +117,51 @@ The lines of the report that carry the two failures were:
 4 Own checks
 ============
 
-The project's own checks start after the sign-off command ends, and had
-not reported when this record was written. R12's figures stand for them
-until they do: scan shift and both four-state runs passed, the slice
-report gave 0.000 um, and the clock report gave 47.1 ps of skew over all
-registers at SS against 30 ps. On the global placement of this commit
-CI's floorplan check passed every step, the frozen outline and the
-orientation included.
+The session that made the run stopped while the project's own checks were
+running. They were run again on R14's saved build, with the Makefile of
+commit ``5ed376f``, and their results are given in the following table.
+
+=================================  ======  ==============================================
+Check                              Result  Figures
+=================================  ======  ==============================================
+Scan shift, routed netlist         PASS    16 chains of 1,529 to 1,530 flops, 0 mismatches
+Four-state reset, RTL and netlist  PASS    12,541 checks, 0 unknown, each
+Clock report, SS                   FAIL    clk skew 35.7 ps over 24,415 registers, bar 30;
+                                           port registers 22.2 ps; pclk 6.5 ps
+Clock report, FF                   FAIL    clk skew 41.3 ps, port registers 28.4 ps;
+                                           pclk 4.0 ps
+Shapes cycles                      FAIL    every beat matches the model; the loop
+                                           assertion fires twice
+Scan and reset fault runs          PASS    each damaged input fails as it must
+Clock report fault runs            PASS    no tree and no pclk both fail
+Slice report                       PASS    4,416 registers, worst 0.000 um
+Floorplan check, routed            PASS    every step; 166,421 cells, 24.2% SLVT
+=================================  ======  ==============================================
+
+The clock report estimates the wires from placement. Its spread at SS
+fell from R12's 47.1 ps, and the latest register is
+``u_apred.u_pred.f_parity`` at both corners.
+
+The crossing check alone was run again on the same layout with the
+restored entry, and failed on that entry. Its second source pattern,
+``u_prst_sync.*``, matches no crossing on this layout, and every pattern
+of an entry must match one.
 
 5 Diagnosis
 ===========
 
 The scan-enable slew and the clock slew are closed, and setup and hold
 are met at every corner in both modes. The VDD drop rose from 1.94% to
-2.01% at the south-east bank with the new placement. The bank macros draw
-3 mW each at the die's east edge, between bump columns, and a finer M9
-feed there, or a rule that keeps the bank's neighbours away from its
-straps, would be the next step. The scan-out crossing entry that R12 had
+2.01% at the south-east bank with the new placement. The drop solver's branch currents show the cause: every
+milliampere into that bank crossed its north edge on M9, since no M8
+strap crosses a macro edge, and the bank sat flush with the core's south
+edge, 41 um from the nearest VDD bump. The south pair now stands 8.64 um
+above the core edge, so that the rows below it feed both banks from the
+south too. The scan-out crossing entry that R12 had
 matched nothing now would have matched: a chain ends on
-``u_seq.u_apb.op_write``. The entry is back, with a note that the scan
-reorder decides whether it matches. A stitch that never ends a chain in
-the APB domain would remove the dependence.
+``u_seq.u_apb.op_write``. Since the scan reorder decides which flops end
+the chains, it now ends each chain on a leaf of clk's own tree, and the
+entry is gone.
 
 6 Not checked
 =============
