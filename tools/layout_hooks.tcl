@@ -7,6 +7,11 @@
 # Clock trees
 # ----------------------------------------------------------------------------
 
+# The tree builder's own skew and slew targets
+proc build_clock_trees {root_buffer buffers max_skew max_slew} {
+  clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew -max_slew $max_slew
+}
+
 proc even_clock_trees {max_skew} {
   repair_clock_tree -max_skew $max_skew
 }
