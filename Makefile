@@ -16,7 +16,7 @@ export PLATFORM_DIR
 .PHONY: model model_selftest cases cases_check lanes_cycles shapes_cycles all synth floorplan global_place slice_place detail_place picture \
         clock_tree global_route detail_route eco gds views \
         slice_report check_floorplan equiv early signoff_quick ci check_tests \
-        check_tests_slices tools_check power_sources clock_report clock_report_fault sim_checks signoff clean FORCE
+        check_tests_slices tools_check power_sources clock_report clock_report_fault filled_tracks filled_tracks_fault sim_checks signoff clean FORCE
 
 all: detail_place picture slice_report
 
@@ -124,7 +124,7 @@ $(BUILD)/detail_place.sum: FORCE | $(BUILD)/slice_place.odb
 
 $(BUILD)/clock_tree.sum: FORCE | $(BUILD)/detail_place.odb
 	$(call inputs_sum,$(BUILD)/detail_place.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
-	  flow/settings/clock_tree.tcl flow/clock_tree.tcl flow/scan_reorder.tcl)
+	  flow/settings/clock_tree.tcl flow/clock_tree.tcl flow/scan_reorder.tcl $(LAYOUT_HOOKS))
 
 $(BUILD)/global_route.sum: FORCE | $(BUILD)/clock_tree.odb
 	$(call inputs_sum,$(BUILD)/clock_tree.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
@@ -360,13 +360,14 @@ $(SCAN_FAULT_BUILD)/scan_expect.svh $(SCAN_FAULT_BUILD)/layout.v &: $(SCAN_DEF) 
 # Skew and insertion delay at the port registers and over all registers,
 # one corner a run, since latencies mix with several corners loaded
 CLOCK_DEF   ?= $(BUILD)/final.def
-CLOCK_SPEF  ?=
+CLOCK_SPEF_SS ?=
+CLOCK_SPEF_FF ?=
 CLOCK_BUILD := $(CHECKS_BUILD)/clock
 
 # One corner: $(call clock_run,NAME,CORNER,DEF,MORE VARIABLES)
 define clock_run
 @mkdir -p $(CLOCK_BUILD)
-CLOCK_DEF=$(3) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$(2) $(4) \
+CLOCK_DEF=$(3) CLOCK_SPEF=$(CLOCK_SPEF_$(2)) CLOCK_CORNER=$(2) $(4) \
   openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $(CLOCK_BUILD)/$(1).log 2>&1; \
   status=$$?; echo "$(1): exit $$status"; grep -h '^clock_report\|^clock \|^clk \|^pclk \|^PASS\|^FAIL\|Error' $(CLOCK_BUILD)/$(1).log; \
   echo $$status > $(CLOCK_BUILD)/$(1).status
@@ -391,6 +392,37 @@ clock_report_fault: $(CLOCK_FAULT_DEF) $(CLOCK_DEF)
 	@test $$(cat $(CLOCK_BUILD)/no_pclk.status) -ne 0 && grep -q '^FAIL pclk is a clock' $(CLOCK_BUILD)/no_pclk.log \
 	  && grep -q '^FAIL every register clock pin' $(CLOCK_BUILD)/no_pclk.log
 
+# Timing with every reserved M7 track filled by the top's frame-store bus
+# (design review, S3), one corner a run, since latencies mix with several
+# corners loaded
+FILL_DEF   ?= $(BUILD)/final.def
+FILL_BUILD := $(CHECKS_BUILD)/filled
+
+# One corner: $(call fill_run,NAME,CORNER,DEF,FILLED)
+define fill_run
+@mkdir -p $(FILL_BUILD)
+FILL_DEF=$(3) FILL_CORNER=$(2) FILL_TRACKS=$(4) FILL_OUT=$(FILL_BUILD) \
+  openroad -exit -no_splash -threads $(THREADS) scripts/filled_tracks.tcl > $(FILL_BUILD)/$(1).log 2>&1; \
+  status=$$?; echo "$(1): exit $$status"; grep -h '^filled_tracks\|^PASS\|^FAIL\|Error' $(FILL_BUILD)/$(1).log; \
+  echo $$status > $(FILL_BUILD)/$(1).status
+endef
+
+filled_tracks: $(FILL_DEF)
+	$(call fill_run,ss_open,SS,$(FILL_DEF),0)
+	$(call fill_run,ss,SS,$(FILL_DEF),1)
+	$(call fill_run,ff_open,FF,$(FILL_DEF),0)
+	$(call fill_run,ff,FF,$(FILL_DEF),1)
+	@for run in ss_open ss ff_open ff; do test $$(cat $(FILL_BUILD)/$$run.status) -eq 0 || exit 1; done
+
+# With the reserved tracks' obstructions moved to M6, no track is found and
+# the run must fail before it extracts
+filled_tracks_fault: $(FILL_DEF)
+	@mkdir -p $(FILL_BUILD)
+	sed 's/^    - LAYER M7 RECT/    - LAYER M6 RECT/' $(FILL_DEF) > $(FILL_BUILD)/no_reserved.def
+	$(call fill_run,no_reserved,SS,$(FILL_BUILD)/no_reserved.def,1)
+	@test $$(cat $(FILL_BUILD)/no_reserved.status) -ne 0 && \
+	  grep -q '^FAIL reserved M7 tracks found: 0' $(FILL_BUILD)/no_reserved.log
+
 # The simulations on the placed design, quick enough for CI
 SIM_CHECKS := SCAN_DEF=$(BUILD)/global_place.def SCAN_CHAINS=$(BUILD)/scan_chains.txt
 sim_checks: $(BUILD)/global_place.odb
@@ -406,9 +438,15 @@ sim_checks: $(BUILD)/global_place.odb
 # signoff/pending lists leave its verdict OPEN. Every step runs, and the
 # target fails when any of them fails.
 SIGNOFF_JOBS ?= 3
+
+# The clock report reads the sign-off's extraction of each corner, since
+# the estimate from placement read up to 14 ps more skew on R14's routed
+# tree than its extracted wires
+SIGNOFF_DIR  := $(or $(SIGNOFF_OUT),build/signoff/ipred)
+SIGNOFF_SPEF := CLOCK_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef CLOCK_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef
 SIGNOFF_RECORD ?=
-OWN_CHECKS := scan_shift reset_x reset_x_netlist clock_report shapes_cycles scan_shift_fault reset_x_fault \
-              clock_report_fault
+OWN_CHECKS := scan_shift reset_x reset_x_netlist clock_report shapes_cycles filled_tracks scan_shift_fault \
+              reset_x_fault clock_report_fault filled_tracks_fault
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	@failed=0; \
 	echo "=== signoff"; \
@@ -416,6 +454,7 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	  signoff/ipred.toml \
 	  || { failed=$$((failed + 1)); echo "=== signoff failed"; }; \
 	for step in $(OWN_CHECKS) "slice_report SLICE_STAGE=eco_shift" "check_floorplan CHECK_STAGE=eco_shift"; do \
+	  case $$step in clock_report) step="clock_report $(SIGNOFF_SPEF)";; esac; \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step failed"; }; \
 	done; \

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/placement.tcl
 source $flow_dir/settings/clock_tree.tcl
+source $::env(LAYOUT_HOOKS)
 
 if {[info exists ::env(LAYOUT_THREADS)]} {
   set_thread_count $::env(LAYOUT_THREADS)
@@ -67,8 +68,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+build_clock_trees $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 set cells_tree [expr {[llength [$block getInsts]] - $cells_placed}]
 
 # Leaf nets of the tree: driven by a buffer, loaded by register clock pins
