@@ -9,13 +9,7 @@
 set here [file dirname [info script]]
 source [file join $here .. flow settings views.tcl]
 source [file join $here .. flow settings clock_tree.tcl]
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join $here check_procs.tcl]
 
 set corner   [setting CLOCK_CORNER SS]
 set def_file [setting CLOCK_DEF ""]
@@ -26,15 +20,6 @@ set failed   0
 
 # Skew of the register stage budget (Karaka-IPRED specification, section 9)
 set skew_bar [setting CLOCK_SKEW_PS 30]
-
-proc verdict {pass text} {
-  if {$pass} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr ::failed
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Design and one corner

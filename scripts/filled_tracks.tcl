@@ -18,13 +18,7 @@ set here [file dirname [info script]]
 source [file join $here .. flow settings views.tcl]
 source [file join $here .. flow settings clock_tree.tcl]
 source [file join $here .. flow settings routing.tcl]
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join $here check_procs.tcl]
 
 set corner   [setting FILL_CORNER SS]
 set def_file [setting FILL_DEF ""]
@@ -32,15 +26,6 @@ set sdc      [setting FILL_SDC constraints/func.sdc]
 set out      [setting FILL_OUT build/ipred/checks/filled]
 set filled   [setting FILL_TRACKS 1]
 set failed   0
-
-proc verdict {pass text} {
-  if {$pass} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr ::failed
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Design and one corner
