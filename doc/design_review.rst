@@ -26,9 +26,10 @@ R2    A 32x4 SP's 72-sample template predicted     High      Planned: template s
       after the last row overruns the 28-cycle               soon as their references exist. Not built:  ``test=shapes`` runs (32x8 split in
       loop                                                   prediction waits for the whole distance-3   two, 32x32 split vertically, unsplit
                                                              line, and SPs over 64 samples take up to    16x16 and 32x32); it fires, listed as
-                                                             43 cycles. Two overlaps (runs R09 and       open. Runs R09 and R13 record the
-                                                             R13) cut the SPs over the bound from 51     attempts
-                                                             to 34 and 32, and were not landed
+                                                             43 cycles. Three overlaps were not          open. Runs R09, R13 and R16 record the
+                                                             landed: R09 and R13 cut the SPs over the    attempts
+                                                             bound from 51 to 34 and 32, and R16, with
+                                                             the shapes run counted, from 55 to 24
 R3    A residual buffer for a whole 32x32 SP       High      Buffer of two 64-sample SPs; larger SPs     ``test=random``; cycle counts by CU shape
       needs 16,384 flops                                     start on their first 64 residuals           (``make shapes_cycles``, run R12)
 R4    ``rst_n`` in a write-back burst leaves the   High      ``rst_n`` also resets the line buffer's     ``test=reset_core`` in each burst phase
@@ -61,10 +62,10 @@ S1    128x128 CTUs in Z order: the left columns,   High      None yet. The speci
 S2    The line buffer holds back the write-back    High      An SP writing rows 61 to 63 starts only     ``test=lbstall``
       while the next unit overwrites rows 61 to              when the previous unit's write-back has
       63 in the banks                                        read them
-S3    Block timing leaves out coupling to the      Medium    Not built yet. The routed database will     Planned timing run with filled tracks,
-      frame-store bus in the reserved M7 tracks              also be timed with every reserved track     listed as open in the README
-                                                             filled by a switching wire, at both
-                                                             corners, and the views based on it
+S3    Block timing leaves out coupling to the      Medium    The routed database is also timed with a    ``make filled_tracks`` in the sign-off's
+      frame-store bus in the reserved M7 tracks              wire on every reserved track, coupling      own checks; R15's layout met setup by
+                                                             doubled at SS and left out at FF. The       16.7 ps and hold by 1.6 ps with the
+                                                             views are not yet based on it               tracks filled
 S4    The effect of ``presetn`` alone on a unit    Medium    Clearing ENABLE, by write or by             ``test=reset_apb``
       in progress was undefined                              ``presetn``, stops acceptance of unit
                                                              headers only; the open unit finishes

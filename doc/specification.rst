@@ -497,9 +497,10 @@ North centre      The two template macros at the north edge, pins facing each ot
                   array. Line-buffer pins on the north edge west of the banks
 Centre            Reference array, template cost engine, predictor lanes and
                   sequencer
-East              Reconstruction banks in a pair at the north edge and a pair at the
-                  south edge, pins west towards the middle band that holds the
-                  adders and output logic. Sample pins on the east edge
+East              Reconstruction banks in a pair at the north edge and a pair
+                  8.64 um above the south edge, pins west towards the middle band
+                  that holds the adders and output logic. Sample pins on the east
+                  edge
 South             APB registers and synchronizers, scan and clock pins
 ================  ==============================================================
 
@@ -528,10 +529,17 @@ tracks open. Vt is LVT by default, with SLVT on at most 25% of the cells.
 Static IR drop stays within 2% per rail, counting 3 mW per 256x64 macro and
 2 mW per 128x64 macro, with the supply fed at the top's bump positions.
 
+No M8 strap crosses a macro edge, so each bank takes its supply down the
+M9 straps over it. The rows under the south pair carry M8 straps below both
+banks, which feed them from the south as well as from the north.
+
 The coupling of the block's M7 wires to the frame-store bus in the reserved
 tracks is not seen by the block's own extraction. The routed database is
-therefore also to be timed with every reserved track filled by a switching
-wire, at both corners (design review, S3). That run is not built yet.
+therefore also timed with a wire on every reserved track (design review,
+S3). The timer has no crosstalk analysis, so the coupling is taken to
+ground at twice its value at SS for setup and left out at FF for hold, as
+for a bus that switches against and with each victim. Setup and hold must
+be met with the tracks filled.
 
 12 Verification and sign-off
 ============================
