@@ -31,27 +31,29 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Port, buffer or clock gate at the head of a clock net
-proc clock_source {net} {
+# Port at the head of a clock net through its buffers, or "gated" where
+# another cell drives it first. With through_gates set, the clock gates are
+# passed as well.
+proc clock_source {net {through_gates 0}} {
   while {1} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
       }
     }
-    set driver ""
+    set master ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {$through_gates && [string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
       return gated
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
     }
   }
 }

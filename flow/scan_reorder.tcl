@@ -75,34 +75,6 @@ proc scan_out_pin {bterm} {
   }
 }
 
-# The port or the cell that a clock net comes from, through repeaters and
-# clock gates
-proc clock_root {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[is_repeater $driver]} {
-      set net [[$driver findITerm A] getNet]
-    } elseif {[string match ICG* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm CLK] getNet]
-    } else {
-      return [$driver getName]
-    }
-  }
-}
-
 proc join_pin {pin net} {
   if {[$pin getNet] ne "NULL"} {
     $pin disconnect
@@ -157,7 +129,7 @@ while {[set in_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set leaves [dict keys $groups]
   set last_clk ""
   foreach leaf $leaves {
-    if {[clock_root [$block findNet $leaf]] eq "clk"} {
+    if {[clock_source [$block findNet $leaf] 1] eq "clk"} {
       set last_clk $leaf
     }
   }

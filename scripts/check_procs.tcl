@@ -19,3 +19,16 @@ proc verdict {pass text} {
     incr ::failed
   }
 }
+
+# Kit, macros and one corner's libraries, then a layout stage's DEF
+proc read_design {corner_libs def_file} {
+  global tech_lef cell_lefs macro_lefs macro_libs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $corner_libs $macro_libs] {
+    read_liberty $lib
+  }
+  read_def $def_file
+}

@@ -38,14 +38,7 @@ foreach file [concat [list $def_file $sdc] $corner_libs] {
 
 set_thread_count $thread_count
 set started [clock seconds]
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [concat $corner_libs $macro_libs] {
-  read_liberty $lib
-}
-read_def $def_file
+read_design $corner_libs $def_file
 
 # Extracted wires when given, else the flow's estimate from the placement
 if {$spef ne ""} {

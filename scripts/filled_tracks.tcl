@@ -44,14 +44,7 @@ foreach file [concat [list $def_file $sdc $rc_rules] $corner_libs] {
 file mkdir $out
 
 set_thread_count $thread_count
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [concat $corner_libs $macro_libs] {
-  read_liberty $lib
-}
-read_def $def_file
+read_design $corner_libs $def_file
 
 # Reserved tracks, from their obstructions over the die height
 set block [ord::get_db_block]
