@@ -114,7 +114,9 @@ on the new floorplan, reads 47.1 ps at SS on extracted wires. On R14 the
 spread came from the leaf drivers, with long unbuffered hops of 85 to
 130 um and clock gates far from their registers, and not from inside the
 leaves. A tree with a buffer every 50 um cut the estimate to 28.7 ps but
-read 49.0 ps extracted, and was not landed. The overflow at global route
+read 49.0 ps extracted, and was not landed. On R15's floorplan a buffer
+every 100 um gave 43.4 ps at SS, extracted with the platform's rules, for
+1,413 tree cells against 965, and was not landed either. The overflow at global route
 is treated in R17 and the loop bound in R16.
 
 6 Not checked
