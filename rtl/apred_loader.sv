@@ -76,8 +76,18 @@ module apred_loader
   output logic                       subst_start_line,
   input  logic                       subst_done,
 
+  // Last segment that the predictor issued
+  input  logic                       issued_any,
+  input  logic [1:0]                 issued_tag,
+  input  logic [3:0]                 issued_x4,
+  input  logic [5:0]                 issued_y,
+
   // Template cost engine
-  output logic                       tc_start
+  input  logic                       tc_free,
+  input  logic                       tc_busy,
+  output logic                       tc_start,
+  output logic [7:0]                 tc_above_ready,
+  output logic [7:0]                 tc_left_ready
 );
 
   // ==========================================================================
@@ -793,32 +803,17 @@ module apred_loader
   logic subst1_done;
   logic tc_started;
   logic released;
-  logic [5:0] release_wait;
   logic subst_busy;
-  logic last_close;
-
-  assign last_close = prev_complete
-                   || (a_valid && a_last && (a_tag == prev_tag))
-                   || (pr_valid && pr_last && (pr_tag == prev_tag));
 
   assign subst_start      = (!subst3_started && reads_early_done && (!need3 || (prev_rows_done >= need3_row)))
                          || (subst3_done && !subst1_started && reads_done && (!need_any || prev_complete)
                              && !subst_busy);
   assign subst_start_line = !subst3_started;
 
-  // The array is free once the engine's last job has read its template,
-  // three cycles after its last issue cycle
-  localparam int JOBS = TCE_LANES / 8;
-
-  logic [4:0] blocks;
-  logic [5:0] issue_cycles;
-
-  assign blocks       = {1'b0, width4} + {1'b0, height4};
-  assign issue_cycles = (blocks >= 5'(JOBS)) ? 6'(({2'b00, blocks, 1'b0} + {1'b0, blocks, 2'b00} + 8'(JOBS) - 8'd1) / 8'(JOBS))
-                      : 6'd6;
-
+  // The engine starts before the previous SP has reached the adders and
+  // holds each job until its template samples are in the array
   assign tc_start = (subst3_done || (subst_done && !subst1_started)) && !tc_started && reads_done
-                 && (!need_any || last_close) && rank_free;
+                 && rank_free && tc_free;
   assign copy     = subst1_done && released && copy_free;
 
   always_ff @(posedge clk) begin
@@ -830,7 +825,6 @@ module apred_loader
       subst_busy     <= 1'b0;
       tc_started     <= 1'b0;
       released       <= 1'b0;
-      release_wait   <= '0;
     end else if (state != LOAD) begin
       subst3_started <= 1'b0;
       subst3_done    <= 1'b0;
@@ -839,7 +833,6 @@ module apred_loader
       subst_busy     <= 1'b0;
       tc_started     <= 1'b0;
       released       <= 1'b0;
-      release_wait   <= '0;
     end else begin
       if (subst_start) begin
         subst_busy <= 1'b1;
@@ -858,14 +851,46 @@ module apred_loader
         end
       end
       if (tc_start) begin
-        tc_started   <= 1'b1;
-        release_wait <= issue_cycles;
-      end else if (tc_started && (release_wait != '0)) begin
-        release_wait <= release_wait - 6'd1;
+        tc_started <= 1'b1;
       end
-      if (tc_started && (release_wait == '0)) begin
+
+      // The array is free once the engine's last job has read its template.
+      // With no job left before the position stage, the last read is at
+      // most one cycle away, and the next SP's words arrive three cycles
+      // after copy at the earliest.
+      if (tc_started && !tc_busy) begin
         released <= 1'b1;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Template readiness
+  // ==========================================================================
+
+  // A template block captured from the previous SP is ready once that SP's
+  // segment with the block's last word has been issued by the predictor.
+  // The word then reaches the array four cycles later, in time for the
+  // difference stage of a job issued one cycle after this decision.
+  // Segments of one SP are issued in raster order.
+  logic              prev_issuing;
+  logic signed [7:0] issued_row;
+
+  assign prev_issuing = issued_any && (issued_tag == prev_tag);
+  assign issued_row   = $signed({2'b00, issued_y});
+
+  function automatic logic passed(input logic signed [7:0] row, input logic [3:0] x4,
+                                  input logic issuing, input logic signed [7:0] done_row,
+                                  input logic [3:0] done_x4);
+    return issuing && ((done_row > row) || ((done_row == row) && (done_x4 >= x4)));
+  endfunction
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      tc_above_ready[n] = !prev_row[n + 1]
+                       || passed(top_y - 8'sd1, cur_desc.x4 + 4'(n), prev_issuing, issued_row, issued_x4);
+      tc_left_ready[n]  = !prev_col[n + 1]
+                       || passed(top_y + 8'(4 * n + 3), cur_desc.x4 - 4'd1, prev_issuing, issued_row, issued_x4);
     end
   end
 

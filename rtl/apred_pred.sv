@@ -54,6 +54,10 @@ module apred_pred
   output logic [SEGS-1:0]            window_seg_valid,
   output logic [SEGS-1:0][3:0]       window_x4,
   output logic [SEGS-1:0][5:0]       window_y,
+  output logic                       issued_any,
+  output logic [1:0]                 issued_tag,
+  output logic [3:0]                 issued_x4,
+  output logic [5:0]                 issued_y,
   output logic                       first_waited
 );
 
@@ -729,5 +733,25 @@ module apred_pred
   assign window_seg_valid = w_valid ? w_seg_valid : '0;
   assign window_x4        = w_x4;
   assign window_y         = w_y;
+
+  // Last segment issued, which tells the loader how far the previous SP
+  // has gone towards the adders
+  logic [1:0] last_index;
+
+  assign last_index = count - 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued_any <= 1'b0;
+      issued_tag <= '0;
+      issued_x4  <= '0;
+      issued_y   <= '0;
+    end else if (issue) begin
+      issued_any <= 1'b1;
+      issued_tag <= tag;
+      issued_x4  <= next_x4[last_index];
+      issued_y   <= next_y[last_index];
+    end
+  end
 
 endmodule

@@ -139,6 +139,10 @@ module ipred
   logic [1:0][31:0][9:0]      tc_left;
   logic [7:0]                 tc_above_used;
   logic [7:0]                 tc_left_used;
+  logic [7:0]                 tc_above_ready;
+  logic [7:0]                 tc_left_ready;
+  logic                       tc_free;
+  logic                       tc_busy;
   logic                       tc_rank_valid;
   logic [6:0]                 tc_mode1;
   logic [6:0]                 tc_mode2;
@@ -238,6 +242,10 @@ module ipred
     .tc_left       (tc_left),
     .tc_above_used (tc_above_used),
     .tc_left_used  (tc_left_used),
+    .tc_above_ready (tc_above_ready),
+    .tc_left_ready (tc_left_ready),
+    .tc_free       (tc_free),
+    .tc_busy       (tc_busy),
     .tc_rank_valid (tc_rank_valid),
     .tc_mode1      (tc_mode1),
     .tc_mode2      (tc_mode2),
@@ -267,6 +275,10 @@ module ipred
     .tc_left       (tc_left),
     .tc_above_used (tc_above_used),
     .tc_left_used  (tc_left_used),
+    .tc_above_ready (tc_above_ready),
+    .tc_left_ready (tc_left_ready),
+    .tc_free       (tc_free),
+    .tc_busy       (tc_busy),
     .tc_rank_valid (tc_rank_valid),
     .tc_mode1      (tc_mode1),
     .tc_mode2      (tc_mode2),

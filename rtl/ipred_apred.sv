@@ -35,6 +35,10 @@ module ipred_apred
   output logic [1:0][31:0][9:0]      tc_left,
   output logic [7:0]                 tc_above_used,
   output logic [7:0]                 tc_left_used,
+  output logic [7:0]                 tc_above_ready,
+  output logic [7:0]                 tc_left_ready,
+  input  logic                       tc_free,
+  input  logic                       tc_busy,
   input  logic                       tc_rank_valid,
   input  logic [6:0]                 tc_mode1,
   input  logic [6:0]                 tc_mode2,
@@ -136,6 +140,10 @@ module ipred_apred
   logic                  copy_free;
   logic                  rank_free;
   logic [1:0]            pr_tag;
+  logic                  issued_any;
+  logic [1:0]            issued_tag;
+  logic [3:0]            issued_x4;
+  logic [5:0]            issued_y;
 
   apred_loader #(
     .SEGS (SEGS)
@@ -189,7 +197,15 @@ module ipred_apred
     .subst_start      (subst_start),
     .subst_start_line (subst_start_line),
     .subst_done       (subst_done),
-    .tc_start         (tc_start)
+    .issued_any       (issued_any),
+    .issued_tag       (issued_tag),
+    .issued_x4        (issued_x4),
+    .issued_y         (issued_y),
+    .tc_free          (tc_free),
+    .tc_busy          (tc_busy),
+    .tc_start         (tc_start),
+    .tc_above_ready   (tc_above_ready),
+    .tc_left_ready    (tc_left_ready)
   );
 
   // ==========================================================================
@@ -320,6 +336,10 @@ module ipred_apred
     .window_seg_valid (window_seg_valid),
     .window_x4       (window_x4),
     .window_y        (window_y),
+    .issued_any      (issued_any),
+    .issued_tag      (issued_tag),
+    .issued_x4       (issued_x4),
+    .issued_y        (issued_y),
     .first_waited    (first_waited)
   );
 

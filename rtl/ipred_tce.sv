@@ -13,9 +13,8 @@ module ipred_tce
   // SP from the reference array. Shape, modes and masks are held from the
   // cycle before tc_start to the last issue cycle and are taken at
   // tc_start for the ranking; lines and template are read until the last
-  // job's difference stage, three cycles after the last issue cycle. There are
-  // ceil(6 blocks / JOBS) issue cycles with at least JOBS = TCE_LANES / 8
-  // blocks (w / 4 + h / 4), and six otherwise.
+  // job's difference stage, four cycles after its issue. A job waits for
+  // its block's ready bit, which may rise after tc_start.
   input  logic                       tc_start,
   input  logic [1:0]                 tc_log2w,
   input  logic [1:0]                 tc_log2h,
@@ -26,6 +25,10 @@ module ipred_tce
   input  logic [1:0][31:0][9:0]      tc_left,
   input  logic [7:0]                 tc_above_used,
   input  logic [7:0]                 tc_left_used,
+  input  logic [7:0]                 tc_above_ready,
+  input  logic [7:0]                 tc_left_ready,
+  output logic                       tc_free,
+  output logic                       tc_busy,
 
   // Ranking, then fusion weight
   output logic                       tc_rank_valid,
@@ -77,6 +80,8 @@ module ipred_tce
   logic [7:0][6:0] issue_table;
   logic [7:0]      issue_above_used;
   logic [7:0]      issue_left_used;
+  logic [7:0]      issue_above_ready;
+  logic [7:0]      issue_left_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,12 +90,16 @@ module ipred_tce
       issue_modes      <= '0;
       issue_above_used <= '0;
       issue_left_used  <= '0;
+      issue_above_ready <= '0;
+      issue_left_ready  <= '0;
     end else begin
       issue_log2w      <= tc_log2w;
       issue_log2h      <= tc_log2h;
       issue_modes      <= tc_modes;
       issue_above_used <= tc_above_used;
       issue_left_used  <= tc_left_used;
+      issue_above_ready <= tc_above_ready;
+      issue_left_ready  <= tc_left_ready;
     end
   end
 
@@ -102,13 +111,18 @@ module ipred_tce
   assign blocks  = width4 + height4;
   assign length  = {blocks, 2'b00} + 7'd4;
 
+  logic [15:0]     ready;
+
   always_comb begin
-    used = '0;
+    used  = '0;
+    ready = '0;
     for (int k = 0; k < 16; k++) begin
       if (5'(k) < width4) begin
-        used[k] = issue_above_used[k[2:0]];
+        used[k]  = issue_above_used[k[2:0]];
+        ready[k] = issue_above_ready[k[2:0]];
       end else if (5'(k) < blocks) begin
-        used[k] = issue_left_used[3'(5'(k) - width4)];
+        used[k]  = issue_left_used[3'(5'(k) - width4)];
+        ready[k] = issue_left_ready[3'(5'(k) - width4)];
       end
     end
   end
@@ -146,11 +160,14 @@ module ipred_tce
   assign wraps       = !pack || (next_block >= {1'b0, blocks});
   assign last_cycle  = wraps && (issue_mode == 3'd5);
 
-  // Every mode of the cycle's jobs has its line by the window stage
-  logic [2:0] last_mode;
+  // Every mode of the cycle's jobs has its line by the window stage, and
+  // every block of them its template samples
+  logic [2:0]      last_mode;
+  logic [JOBS-1:0] slot_wait;
 
   assign last_mode = (pack && (next_block > {1'b0, blocks}) && (issue_mode != 3'd5)) ? issue_mode + 3'd1 : issue_mode;
-  assign issue     = (tc_start || running) && ((last_mode < issue_build) || (build && (last_mode == issue_build)));
+  assign issue     = (tc_start || running) && ((last_mode < issue_build) || (build && (last_mode == issue_build)))
+                  && (slot_wait == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -191,6 +208,14 @@ module ipred_tce
       end
     end
   end
+
+  // The loader may start the next SP once the costs have gone to the
+  // ranking, and may change the array once no job is left before its
+  // position stage
+  logic [JOBS-1:0] job_busy;
+
+  assign tc_free = !running && (drain == 4'd0);
+  assign tc_busy = running || (job_busy != '0);
 
   // ==========================================================================
   // Reference lines, one register per mode parity
@@ -325,6 +350,8 @@ module ipred_tce
     assign block        = above ? block_number[2:0] : 3'(block_number - width4);
     assign valid        = issue && (second ? (issue_mode != 3'd5) : (position < {1'b0, blocks}))
                        && used[block_number[3:0]];
+    assign slot_wait[j] = (second ? (issue_mode != 3'd5) : (position < {1'b0, blocks}))
+                       && used[block_number[3:0]] && !ready[block_number[3:0]];
     assign slot_mode[j] = second ? issue_mode + 3'd1 : issue_mode;
 
     // Jobs are registered before their window starts are worked out
@@ -342,6 +369,8 @@ module ipred_tce
         job_valid <= valid;
       end
     end
+
+    assign job_busy[j] = job_valid;
 
     always_ff @(posedge clk) begin
       job_block    <= block;
