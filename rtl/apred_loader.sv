@@ -918,4 +918,52 @@ module apred_loader
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (flight_valid[2] & capture_slots) == 4'd0);
 
+  // A captured template word is in the array before the difference stage
+  // of any job issued on its block's ready bit, four cycles after issue.
+  // The engine sees the ready bits one cycle late.
+  logic [7:0]      above_ready_q;
+  logic [7:0]      left_ready_q;
+  logic [3:0][7:0] above_seen;
+  logic [3:0][7:0] left_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst || accept) begin
+      above_ready_q <= '0;
+      left_ready_q  <= '0;
+      above_seen    <= '0;
+      left_seen     <= '0;
+    end else begin
+      above_ready_q <= tc_above_ready;
+      left_ready_q  <= tc_left_ready;
+      above_seen    <= {above_seen[2:0], above_ready_q & {8{tc_start || tc_started}}};
+      left_seen     <= {left_seen[2:0], left_ready_q & {8{tc_start || tc_started}}};
+    end
+  end
+
+  logic [7:0] above_late;
+  logic [7:0] left_late;
+
+  always_comb begin
+    above_late = '0;
+    left_late  = '0;
+    for (int s = 0; s < SEGS; s++) begin
+      logic signed [7:0] row;
+      row = $signed({2'b00, rc_seg_y[s]});
+      if (capture_on && rc_seg_valid[s]) begin
+        for (int n = 0; n < 8; n++) begin
+          if (((row == top_y - 8'sd1) || (row == top_y - 8'sd2)) && (rc_seg_x4[s] == cur_desc.x4 + 4'(n))
+              && above_seen[3][n]) begin
+            above_late[n] = 1'b1;
+          end
+          if ((rc_seg_x4[s] == cur_desc.x4 - 4'd1) && (cur_desc.x4 != 4'd0)
+              && (row >= top_y + 8'(4 * n)) && (row <= top_y + 8'(4 * n + 3)) && left_seen[3][n]) begin
+            left_late[n] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (above_late == '0) && (left_late == '0));
+
 endmodule
