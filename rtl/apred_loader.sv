@@ -870,11 +870,14 @@ module apred_loader
 
   // A template block captured from the previous SP is ready once that SP's
   // segment with the block's last word has been issued by the predictor.
-  // The word then reaches the array four cycles later, in time for the
-  // difference stage of a job issued one cycle after this decision.
-  // Segments of one SP are issued in raster order.
+  // The word is written into the array four cycles after that segment's
+  // issue register, in time for the difference stage of a job that the
+  // engine issues on the registered ready bit. Segments of one SP are
+  // issued in raster order.
   logic              prev_issuing;
   logic signed [7:0] issued_row;
+  logic [7:0]        above_ready;
+  logic [7:0]        left_ready;
 
   assign prev_issuing = issued_any && (issued_tag == prev_tag);
   assign issued_row   = $signed({2'b00, issued_y});
@@ -887,10 +890,20 @@ module apred_loader
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      tc_above_ready[n] = !prev_row[n + 1]
-                       || passed(top_y - 8'sd1, cur_desc.x4 + 4'(n), prev_issuing, issued_row, issued_x4);
-      tc_left_ready[n]  = !prev_col[n + 1]
-                       || passed(top_y + 8'(4 * n + 3), cur_desc.x4 - 4'd1, prev_issuing, issued_row, issued_x4);
+      above_ready[n] = !prev_row[n + 1]
+                    || passed(top_y - 8'sd1, cur_desc.x4 + 4'(n), prev_issuing, issued_row, issued_x4);
+      left_ready[n]  = !prev_col[n + 1]
+                    || passed(top_y + 8'(4 * n + 3), cur_desc.x4 - 4'd1, prev_issuing, issued_row, issued_x4);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tc_above_ready <= '0;
+      tc_left_ready  <= '0;
+    end else begin
+      tc_above_ready <= above_ready;
+      tc_left_ready  <= left_ready;
     end
   end
 
@@ -919,24 +932,17 @@ module apred_loader
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (flight_valid[2] & capture_slots) == 4'd0);
 
   // A captured template word is in the array before the difference stage
-  // of any job issued on its block's ready bit, four cycles after issue.
-  // The engine sees the ready bits one cycle late.
-  logic [7:0]      above_ready_q;
-  logic [7:0]      left_ready_q;
+  // of any job issued on its block's ready bit, four cycles after issue
   logic [3:0][7:0] above_seen;
   logic [3:0][7:0] left_seen;
 
   always_ff @(posedge clk) begin
     if (rst || accept) begin
-      above_ready_q <= '0;
-      left_ready_q  <= '0;
-      above_seen    <= '0;
-      left_seen     <= '0;
+      above_seen <= '0;
+      left_seen  <= '0;
     end else begin
-      above_ready_q <= tc_above_ready;
-      left_ready_q  <= tc_left_ready;
-      above_seen    <= {above_seen[2:0], above_ready_q & {8{tc_start || tc_started}}};
-      left_seen     <= {left_seen[2:0], left_ready_q & {8{tc_start || tc_started}}};
+      above_seen <= {above_seen[2:0], tc_above_ready & {8{tc_start || tc_started}}};
+      left_seen  <= {left_seen[2:0], tc_left_ready & {8{tc_start || tc_started}}};
     end
   end
 

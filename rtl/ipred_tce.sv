@@ -14,7 +14,7 @@ module ipred_tce
   // cycle before tc_start to the last issue cycle and are taken at
   // tc_start for the ranking; lines and template are read until the last
   // job's difference stage, four cycles after its issue. A job waits for
-  // its block's ready bit, which may rise after tc_start.
+  // its block's ready bit, which is registered and may rise after tc_start.
   input  logic                       tc_start,
   input  logic [1:0]                 tc_log2w,
   input  logic [1:0]                 tc_log2h,
@@ -80,8 +80,6 @@ module ipred_tce
   logic [7:0][6:0] issue_table;
   logic [7:0]      issue_above_used;
   logic [7:0]      issue_left_used;
-  logic [7:0]      issue_above_ready;
-  logic [7:0]      issue_left_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -90,16 +88,12 @@ module ipred_tce
       issue_modes      <= '0;
       issue_above_used <= '0;
       issue_left_used  <= '0;
-      issue_above_ready <= '0;
-      issue_left_ready  <= '0;
     end else begin
       issue_log2w      <= tc_log2w;
       issue_log2h      <= tc_log2h;
       issue_modes      <= tc_modes;
       issue_above_used <= tc_above_used;
       issue_left_used  <= tc_left_used;
-      issue_above_ready <= tc_above_ready;
-      issue_left_ready  <= tc_left_ready;
     end
   end
 
@@ -119,10 +113,10 @@ module ipred_tce
     for (int k = 0; k < 16; k++) begin
       if (5'(k) < width4) begin
         used[k]  = issue_above_used[k[2:0]];
-        ready[k] = issue_above_ready[k[2:0]];
+        ready[k] = tc_above_ready[k[2:0]];
       end else if (5'(k) < blocks) begin
         used[k]  = issue_left_used[3'(5'(k) - width4)];
-        ready[k] = issue_left_ready[3'(5'(k) - width4)];
+        ready[k] = tc_left_ready[3'(5'(k) - width4)];
       end
     end
   end
