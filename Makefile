@@ -70,7 +70,7 @@ lanes_cycles:
 
 # Cycles a CU of each shape and split at the default LANES (design review,
 # R2, R3 and R12). It stands outside the bench's runs, whose number the
-# specification's limits cap at 12. The loop assertion fires on SPs over 64
+# specification's limits cap at 12. The loop assertion can fire on SPs over 64
 # samples, which the review lists as open, and would stop the run there.
 # The run therefore raises the simulator's error limit and runs with
 # +keep_going, so that every beat is still compared and the figures are
