@@ -854,10 +854,9 @@ module apred_loader
         tc_started <= 1'b1;
       end
 
-      // The array is free once the engine's last job has read its template.
-      // With no job left before the position stage, the last read is at
-      // most one cycle away, and the next SP's words arrive three cycles
-      // after copy at the earliest.
+      // Released one cycle after no job is left before the position stage.
+      // Such a job reads its template at most two cycles later, before the
+      // next SP can change the array, two cycles after copy.
       if (tc_started && !tc_busy) begin
         released <= 1'b1;
       end
