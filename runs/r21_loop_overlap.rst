@@ -118,8 +118,9 @@ shapes              2       0
 ==================  ======  ======
 
 The sign-off command's bench check (``signoff run signoff/ipred.toml
---only bench``) on commit ``2bdf504`` passed 11 of 16 items, with the
-same five runs stopping on the loop assertion::
+--only bench``) passed 11 of 16 items on commit ``2bdf504`` and again on
+``490e362``, which changes no logic, with the same five runs stopping on
+the loop assertion::
 
     OPEN  bench        11 of 16 items passed, 54 s
     figures: bench_lanes=4 bench_isp_unit_cycles=149 bench_cycles=7240 bench_vertical_unit_cycles=168
@@ -147,7 +148,26 @@ Registers        24,467      24,490
 Slack estimate   +2 ps       +1 ps
 ===============  ==========  ==========
 
-The remaining 42 loops fall in the last two groups of section 2. In each
+The same scratch runs at 8 and 12 lanes (``IPRED_LANES``), before and
+after the change, gave the SPs over the bound in the following table.
+Every run passed its data comparison at both lane counts, and
+``isp_unit_cycles`` stayed at 131 at both, against 144 and 136.
+
+=======  ======  ======  ====================================
+Lanes    Before  R21     Worst after, and runs with SPs over
+=======  ======  ======  ====================================
+4        55      42      43; random, edges, malformed,
+                         reset_both
+8        51      46      45; random, edges, reset_both
+12       30      29      41; random, edges, reset_both
+=======  ======  ======  ====================================
+
+At eight lanes two 4x16 SPs in each random run take 29 cycles, before and
+after the change, so the 16x4 and 4x16 SPs of the throughput goal miss the
+bound there too. No earlier record lists it.
+
+The remaining 42 loops at four lanes fall in the last two groups of
+section 2. In each
 random run 12 are large SPs taken late by the loader (seven 32x4, three
 16x8, two 8x16) and 6 wait for their distance-3 substitution (two 4x32,
 two 16x8, one 8x16, one 8x32). The edges, reset_both and malformed runs
@@ -159,7 +179,11 @@ each stop on SPs of the second kind only.
 Coverage, mutants, equivalence, gate-level simulation and a layout of
 the change were not run. The assertion does not see a fault inside the
 engine that issues a job whose ready bit is low, which only the bench's
-data comparison would find.
+data comparison would find. The engine's free signal, which keeps the
+loader from starting an SP while the previous costs are still being
+summed, never held back a start in these runs. It matters only for an SP
+with nothing to read after one whose last issue cycle has no used block,
+so a mutant that removes it would survive the bench.
 
 The two remaining groups were not attempted. The first needs the loader
 to read the next SP while the current one is still in the array, which
