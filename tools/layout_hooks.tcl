@@ -38,3 +38,19 @@ proc repair_routed {rounds setup_margin hold_margin extract_args {more_rounds 0}
   }
   repair_routed_timing {*}$options
 }
+
+# ----------------------------------------------------------------------------
+# Extraction with the top's bus
+# ----------------------------------------------------------------------------
+
+# The frame-store bus drawn on the reserved tracks is many wires on one
+# port, which the extraction takes for an open. The views run extracts the
+# block's own nets without this allowance first.
+proc extract_with_bus {rc_rules} {
+  extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
+}
+
+# Setup repair by sizing and buffering alone, each cell keeping its threshold
+proc repair_setup_kept_vt {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+}
