@@ -207,12 +207,20 @@ $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.sum
 $(BUILD)/final.def: $(BUILD)/eco_shift.odb
 	cp $(BUILD)/eco_shift.def $@
 
-# Hand-off views: netlist, LEF, SDC, and Liberty and SPEF at each corner
-VIEWS := $(BUILD)/views/ipred_slow.lib $(BUILD)/views/ipred_fast.lib
-$(BUILD)/views/ipred_%.lib: $(BUILD)/eco_shift.odb flow/views.tcl
-	@mkdir -p $(@D)
-	LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/func.sdc LAYOUT_FROM=$(BUILD)/eco_shift.odb LAYOUT_CORNER=$* \
-	  $(LAYOUT_RUN) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -20 $(BUILD)/views_$*.log; exit 1)
+# Hand-off views: netlist, LEF, SDC and SPEF with the reserved tracks open,
+# and Liberty with them filled, at each corner
+VIEWS := $(foreach corner,slow fast,$(BUILD)/views/ipred_$(corner).lib $(BUILD)/views/ipred_$(corner).spef)
+VIEW_INPUTS := $(BUILD)/eco_shift.odb flow/views.tcl flow/frame_store_bus.tcl $(LAYOUT_HOOKS)
+define view_run
+@mkdir -p $(@D)
+LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/func.sdc LAYOUT_FROM=$(BUILD)/eco_shift.odb LAYOUT_CORNER=$(1) \
+  LAYOUT_VIEW=$(2) $(LAYOUT_RUN) flow/views.tcl > $(BUILD)/views_$(1)_$(2).log 2>&1 \
+  || (tail -20 $(BUILD)/views_$(1)_$(2).log; exit 1)
+endef
+$(BUILD)/views/ipred_%.lib: $(VIEW_INPUTS)
+	$(call view_run,$*,lib)
+$(BUILD)/views/ipred_%.spef: $(VIEW_INPUTS)
+	$(call view_run,$*,spef)
 views: $(VIEWS)
 
 # GDS merge in KLayout, whose technology file names the LEFs relative to the
