@@ -218,7 +218,7 @@ foreach macro [dict keys $pin_side] {
     }
     foreach inst [port_registers $iterm] {
       if {![dict exists $sliced [$inst getName]] && ![dict exists $target [$inst getName]]} {
-        dict set target [$inst getName] [list $macro [along_edge $macro $iterm] 1]
+        dict set target [$inst getName] [list $macro [along_edge $macro $iterm] 1 $slice_gap]
         dict set sliced [$inst getName] $inst
         incr ports
       }
@@ -254,7 +254,7 @@ dict for {name inst} $sliced {
   dict lappend arrays $base [list $name $order $steps $pins]
 }
 
-# target: register -> {macro along stage}
+# target: register -> {macro along stage gap}
 dict for {base bits} $arrays {
   set counts [dict create]
   set depths {}
@@ -302,20 +302,22 @@ dict for {base bits} $arrays {
   set distinct [llength [lsort -unique [dict values $lines]]]
   if {[llength $group] == 1 && $distinct >= [llength $bits] / 2} {
     dict for {name along} $lines {
-      dict set target $name [list [lindex $group 0] $along $stage]
+      dict set target $name [list [lindex $group 0] $along $stage $slice_gap]
     }
     puts "slice_place: $base, [llength $bits] bits in line with their pins on [lindex $group 0], stage $stage"
     continue
   }
 
-  # Bits behind shared logic are spread evenly along the group's edges
+  # Bits behind shared logic are spread evenly along the group's edges.
+  # Their flops stand further apart than those of a port or pin line, so
+  # that the logic between them and the pins fits in beside them.
   set share [expr {int(ceil(double([llength $bits]) / [llength $group]))}]
   set index 0
   foreach bit $bits {
     set macro [lindex $group [expr {$index / $share}]]
     lassign [edge_span $macro] lo hi
     set place [expr {($index % $share + 0.5) / $share}]
-    dict set target [lindex $bit 0] [list $macro [expr {round($lo + $place * ($hi - $lo))}] $stage]
+    dict set target [lindex $bit 0] [list $macro [expr {round($lo + $place * ($hi - $lo))}] $stage $slice_spread]
     incr index
   }
   puts "slice_place: $base, [llength $bits] bits spread along [llength $group] macros, stage $stage"
@@ -409,9 +411,6 @@ proc snap_row {y} {
 # ----------------------------------------------------------------------------
 # Packing, macro by macro and stage by stage
 # ----------------------------------------------------------------------------
-# ----------------------------------------------------------------------------
-# Packing, macro by macro and stage by stage
-# ----------------------------------------------------------------------------
 
 # Stages are packed in order outwards from the room kept for hold buffers,
 # so each one takes the first free places beyond the one before it. Each
@@ -421,7 +420,6 @@ proc snap_row {y} {
 # counting a row of offset like its height.
 set halo   [ord::microns_to_dbu [expr {$macro_halo + $macro_pin_room}]]
 set step   [ord::microns_to_dbu $slice_stage]
-set gap    [ord::microns_to_dbu $slice_gap]
 set rows_y [lsort -integer [dict keys $rows]]
 set sites  [dict create]
 set unplaced {}
@@ -433,12 +431,12 @@ foreach macro [lsort [dict keys $pin_side]] {
   set stages [lsort -integer -unique [lmap entry [dict values $members] {lindex $entry 2}]]
   foreach stage $stages {
     set flops [dict filter $members script {name entry} {expr {[lindex $entry 2] == $stage}}]
-    set order [lsort -integer -index 1 [lmap {name entry} $flops {list $name [lindex $entry 1]}]]
+    set order [lsort -integer -index 1 [lmap {name entry} $flops {list $name [lindex $entry 1] [lindex $entry 3]}]]
     set start [expr {$halo + ($stage - 1) * $step}]
     foreach item $order {
-      lassign $item name along
+      lassign $item name along gap
       set inst  [dict get $sliced $name]
-      set width [expr {[[$inst getMaster] getWidth] + $gap}]
+      set width [expr {[[$inst getMaster] getWidth] + [ord::microns_to_dbu $gap]}]
       switch $side {
         east  { set x [expr {[$box xMax] + $start}];          set y [snap_row [expr {$along - $row / 2}]] }
         west  { set x [expr {[$box xMin] - $start - $width}]; set y [snap_row [expr {$along - $row / 2}]] }
