@@ -45,6 +45,8 @@ R14    5ed376f    Global route        n/a       -1.3      -0.00     +10.0     7,
 R15    dffb58a    Global route        n/a       +18.2     0.00      +10.0     7,320     n/a        29,084
                   ECO in both modes             +10.4     0.00      +12.1               0          29,150
 R17    see R17    Global route        n/a       +8.7      n/a       +10.0     5,026     n/a        n/a
+R18    0613e1a    Global route        n/a       +8.7      0.00      +10.0     1,932     n/a        28,843
+                  ECO in both modes             +22.4     0.00      -19.2               0          28,887
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
 
 R05 gives the cells that each stage added to R03's placement. R06 is the
@@ -55,8 +57,11 @@ in detail, and its record gives all of them. R08, R10, R11, R12, R14 and
 R15 ran from the netlist to GDS. R08's sign-off run is in its record, R10's
 findings are in R11's, and R11, R12, R14 and R15 are ``make signoff`` from
 a clean checkout. R17 gives the best of its placement trials on R14's
-netlist, none of which reached zero overflow. R04 (the throughput at 4, 8
-and 12 lanes), R09, R13 and R16 (the attempts at the loop bound) are
+netlist, none of which reached zero overflow. R18 gives the slice spacing
+that cut R15's overflow and was run to GDS. Its func-mode ECO ended with a
+hold miss on a scan input path, which the shift-mode ECO repaired, and the
+sign-off command's slack check passed on the result. R04 (the throughput at
+4, 8 and 12 lanes), R09, R13 and R16 (the attempts at the loop bound) are
 simulation runs with records of their own. R01 slacks are the synthesis
 estimate before any repair, and R02 ran on the loop RTL as first integrated
 at eight lanes, before it was committed. Each run's record gives the paths,
