@@ -93,7 +93,10 @@ Seed   R15 flow                                     S1                          
 =====  ===========================================  ===========================================  ==============
 
 Hold stayed at +10.0 ps after the repair in all six runs. The second seed
-misses setup at global route with either flow.
+misses setup at global route with either flow. With the third seed, S1
+ended global route at 25.2% SLVT, over the specification's limit of 25%,
+against 24.6% for the unchanged flow. The ECO, which holds the share
+again on the routed design, was not run for that seed.
 
 5 Flow to GDS
 =============
