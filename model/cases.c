@@ -438,6 +438,150 @@ static void build_shapes(struct builder *builder)
   }
 }
 
+// ISP direction that keeps every SP of a CU within 64 samples, or none
+static int small_sp_isp(struct rng *rng, int w, int h)
+{
+  int horizontal = h >= 8 && w * h / sp_count_of(w, h, ISP_HORIZONTAL) <= 64;
+  int vertical = w >= 8 && w * h / sp_count_of(w, h, ISP_VERTICAL) <= 64;
+  if (w * h <= 64 && (!(horizontal || vertical) || rng_chance(rng, 50)))
+    return ISP_NONE;
+  if (horizontal && vertical)
+    return rng_chance(rng, 50) ? ISP_HORIZONTAL : ISP_VERTICAL;
+  return horizontal ? ISP_HORIZONTAL : ISP_VERTICAL;
+}
+
+// CUs of a random partition into 16x16 areas and smaller, in a shuffled
+// order, so that the SP before each one lies anywhere in the unit.
+static void put_shuffled_unit(struct builder *builder, int ux, int uy)
+{
+  struct area list[UNIT_BLOCKS * UNIT_BLOCKS];
+  int count = 0;
+  for (int i = 0; i < 16; i++) {
+    struct area quarter = { 16 * (i % 4), 16 * (i / 4), 16, 16 };
+    split_area(&builder->rng, quarter, 45, list, &count);
+  }
+  for (int i = count - 1; i > 0; i--) {
+    int j = rng_range(&builder->rng, 0, i);
+    struct area swap = list[i];
+    list[i] = list[j];
+    list[j] = swap;
+  }
+
+  put_unit(builder, ux, uy);
+  for (int i = 0; i < count; i++) {
+    int isp = small_sp_isp(&builder->rng, list[i].w, list[i].h);
+    struct cu_header header = make_cu(list[i].x, list[i].y, list[i].w, list[i].h, isp);
+    random_modes(&builder->rng, header.mode, 0);
+    random_types(&builder->rng, &header);
+    header.last = i == count - 1;
+    put_cu(builder, &header, STYLE_MIXED);
+  }
+}
+
+static void put_small_cu(struct builder *builder, int x, int y, int w, int h, int last)
+{
+  struct cu_header header = make_cu(x, y, w, h, ISP_NONE);
+  random_modes(&builder->rng, header.mode, 1);
+  random_types(&builder->rng, &header);
+  header.last = last;
+  put_cu(builder, &header, STYLE_MIXED);
+}
+
+// In each 32x16 area a 4x4 CU follows a 16x4 CU that lies two block rows
+// below it on its left, with the rows between not reconstructed, so that
+// its left column is substituted from the 16x4 CU's first rows.
+static void put_below_left_unit(struct builder *builder, int ux, int uy)
+{
+  put_unit(builder, ux, uy);
+  for (int area = 0; area < 8; area++) {
+    int x0 = 32 * (area % 2);
+    int y0 = 16 * (area / 2);
+    put_small_cu(builder, x0, y0 + 8, 16, 4, 0);
+
+    // Positive angles below mode 18 predict the template from the left column
+    struct cu_header header = make_cu(x0 + 16, y0, 4, 4, ISP_NONE);
+    for (int c = 0; c < CANDIDATES; c++)
+      header.mode[c] = 2 + (3 * c + area) % 16;
+    random_types(&builder->rng, &header);
+    header.last = area == 7;
+    put_cu(builder, &header, STYLE_MIXED);
+  }
+}
+
+// A 16x16 CU follows a 4x4 CU at its rows 28 to 31, right of its left
+// column. The samples of that column at those rows come from a 4x4 CU sent
+// before both.
+static void put_far_left_unit(struct builder *builder, int ux, int uy)
+{
+  put_unit(builder, ux, uy);
+  for (int band = 0; band < 2; band++) {
+    for (int i = 0; i < 3; i++) {
+      int x0 = 16 * i;
+      int y0 = 32 * band;
+      put_small_cu(builder, x0, y0 + 28, 4, 4, 0);
+      put_small_cu(builder, x0 + 4, y0 + 28, 4, 4, 0);
+      put_small_cu(builder, x0 + 4, y0, 16, 16, band == 1 && i == 2);
+    }
+  }
+}
+
+static void build_order(struct builder *builder)
+{
+  builder->picture_width = 2;
+  builder->zero_percent = 10;
+  builder->extreme_percent = 0;
+  builder->outliers = 2;
+  for (int i = 0; i < 4; i++)
+    put_shuffled_unit(builder, i % 2, 2 + i / 2);
+}
+
+static void build_neighbours(struct builder *builder)
+{
+  builder->picture_width = 2;
+  builder->zero_percent = 10;
+  builder->extreme_percent = 0;
+  put_below_left_unit(builder, 0, 1);
+  put_far_left_unit(builder, 1, 1);
+  put_below_left_unit(builder, 0, 2);
+  put_far_left_unit(builder, 1, 2);
+}
+
+// The negative angles in turn, each with its nearest modes as the other
+// candidates, so that their template costs are close and the fusion weights
+// depend on each of them. Units of 16x4 CUs in raster order alternate with
+// units of 4x16 CUs column by column, so that the above-right or the
+// below-left samples are available and the projected side line is read to
+// its far end. The lines above are noise, so that far side samples differ
+// from near ones.
+static void build_angles(struct builder *builder)
+{
+  static const int offset[CANDIDATES - 1] = { 1, -1, 2, -2, 3 };
+  int lead = 19;
+
+  builder->picture_width = 2;
+  builder->zero_percent = 10;
+  builder->extreme_percent = 0;
+  for (int i = 0; i < LB_LINES * LB_WIDTH; i++)
+    builder->lb_init[i] = (uint16_t)rng_range(&builder->rng, 0, SAMPLE_MAX);
+
+  for (int unit = 0; unit < 4; unit++) {
+    int wide = unit % 2 == 0;
+    put_unit(builder, unit % 2, 1 + unit / 2);
+    for (int i = 0; i < 64; i++) {
+      int x = wide ? 16 * (i % 4) : 4 * (i / 4);
+      int y = wide ? 4 * (i / 4) : 16 * (i % 4);
+      struct cu_header header = make_cu(x, y, wide ? 16 : 4, wide ? 4 : 16, ISP_NONE);
+      header.mode[0] = lead;
+      for (int c = 1; c < CANDIDATES; c++)
+        header.mode[c] = lead + offset[c - 1];
+      random_types(&builder->rng, &header);
+      header.last = i == 63;
+      put_cu(builder, &header, STYLE_MIXED);
+      lead = lead == 49 ? 19 : lead + 1;
+    }
+  }
+}
+
 static void put_dropped_cu(struct builder *builder, struct cu_header header)
 {
   random_types(&builder->rng, &header);
@@ -613,7 +757,16 @@ static const struct case_def cases[] = {
   { "shapes",    0x8001, 0, build_shapes,
     "Units (0,1) to (4,1) of a 5-unit-wide picture, runs of unsplit 32x32, 32x32 split "
     "vertically and horizontally, 32x8 split in two, unsplit 16x16, and 16x16 split "
-    "each way, every coefficient non-zero" }
+    "each way, every coefficient non-zero" },
+  { "order",     0x9001, 0, build_order,
+    "Four units of a 2-unit-wide picture from row 2, random partitions into SPs of at most "
+    "64 samples, CUs in a shuffled order" },
+  { "neighbours", 0xB001, 0, build_neighbours,
+    "Four units of a 2-unit-wide picture from row 1, CUs that take left-column samples "
+    "below them from the CU just before" },
+  { "angles",    0xA001, 0, build_angles,
+    "Four units of a 2-unit-wide picture from row 1 below noise, 16x4 CUs in raster order "
+    "and 4x16 CUs column by column, each negative angle leading with its nearest modes" }
 };
 
 const int case_count = (int)(sizeof cases / sizeof cases[0]);
