@@ -1219,6 +1219,7 @@ module ipred_tb;
     logic [31:0] value;
     logic        error;
     bit          aborted;
+    int          core_period_ps;
     logic [11:0] unmapped [6] = '{12'h018, 12'h01C, 12'h020, 12'h100, 12'h800, 12'hFFC};
     string       name;
 
@@ -1311,6 +1312,43 @@ module ipred_tb;
     expect_write(REG_CUS, 32'h0, 1'b1, "CUS write");
     expect_read(REG_UNITS, expected_regs[1], 1'b0, "UNITS after a write");
     expect_read(REG_CUS, expected_regs[2], 1'b0, "CUS after a write");
+
+    // Back-to-back accesses, each setup phase in the cycle after the access
+    // before, so that a request waits for the acknowledge of the last one
+    u_apb.back_to_back = 1'b1;
+    expect_read(REG_ERROR, expected_regs[0], 1'b0, "ERROR back to back");
+    expect_read(REG_STATUS, 32'h1, 1'b0, "STATUS back to back");
+    expect_read(REG_CUS, expected_regs[2], 1'b0, "CUS back to back");
+    expect_read(REG_UNITS, expected_regs[1], 1'b0, "UNITS back to back");
+    expect_read(REG_STATUS, 32'h1, 1'b0, "STATUS back to back");
+    expect_write(REG_ERROR, 32'h0000_003F, 1'b0, "ERROR clear back to back");
+    expect_read(REG_ERROR, 32'h0, 1'b0, "ERROR back to back");
+    expect_read(REG_CTRL, 32'h1, 1'b0, "CTRL back to back");
+    expect_read(REG_UNITS, expected_regs[1], 1'b0, "UNITS back to back");
+    expect_read(REG_ID, ID_VALUE, 1'b0, "ID back to back");
+    expect_read(REG_CUS, expected_regs[2], 1'b0, "CUS back to back");
+    u_apb.back_to_back = 1'b0;
+    u_apb.release_bus();
+
+    // The handshake holds its operation until the acknowledge, whatever the
+    // ratio of the clocks. At 943 ps the core takes a request within one
+    // pclk cycle, so the reads are repeated with clk slowed to 6 ns, where
+    // the request crosses a pclk edge before the core takes it.
+    core_period_ps = period_ps;
+    period_ps      = 6000;
+    clk_cycles(4);
+    expect_read(REG_STATUS, 32'h1, 1'b0, "STATUS with clk at 6 ns");
+    expect_read(REG_CUS, expected_regs[2], 1'b0, "CUS with clk at 6 ns");
+    expect_read(REG_ERROR, 32'h0, 1'b0, "ERROR with clk at 6 ns");
+    expect_read(REG_UNITS, expected_regs[1], 1'b0, "UNITS with clk at 6 ns");
+    u_apb.back_to_back = 1'b1;
+    expect_read(REG_STATUS, 32'h1, 1'b0, "STATUS back to back with clk at 6 ns");
+    expect_read(REG_UNITS, expected_regs[1], 1'b0, "UNITS back to back with clk at 6 ns");
+    expect_read(REG_CUS, expected_regs[2], 1'b0, "CUS back to back with clk at 6 ns");
+    u_apb.back_to_back = 1'b0;
+    u_apb.release_bus();
+    period_ps = core_period_ps;
+    clk_cycles(4);
 
     // CU header with no unit open, and the beats behind it
     u_coef.push({3'd2, 97'd0, 2'd0, 2'd0, {6{7'd50}}, 2'd0, 2'd0, 2'd0, 4'd0, 4'd0});

@@ -30,6 +30,8 @@ module ipred_tb_apb_master
   int      wait_states       = 0;
   bit      keep_in_reset     = 1'b0;
   int      edges_after_reset = -1;
+  bit      back_to_back      = 1'b0;
+  bit      select_held       = 1'b0;
 
   initial begin
     psel    = 1'b0;
@@ -47,6 +49,9 @@ module ipred_tb_apb_master
   // and reported as aborted. With keep_in_reset set the access is held
   // across presetn instead, to show that the block takes no transfer then,
   // and abandoned at the second edge after the release if still open.
+  // With back_to_back set, psel stays high after an access and the next one
+  // must be issued at once, so that its setup phase takes the very next
+  // cycle as APB3 allows. release_bus() ends such a series.
   task automatic access(input bit write, input logic [11:0] address,
                         input logic [31:0] write_data, output logic [31:0] read_data,
                         output logic error, output bit aborted);
@@ -61,9 +66,14 @@ module ipred_tb_apb_master
     error       = 1'b0;
 
     // Setup phase
-    @(posedge pclk);
-    edges_after_reset = presetn ? -1 : 0;
-    #(DRIVE_DELAY_NS);
+    if (!select_held) begin
+      @(posedge pclk);
+      edges_after_reset = presetn ? -1 : 0;
+      #(DRIVE_DELAY_NS);
+    end else begin
+      edges_after_reset = presetn ? -1 : 0;
+    end
+    select_held = 1'b0;
     psel    = 1'b1;
     penable = 1'b0;
     pwrite  = write;
@@ -116,11 +126,21 @@ module ipred_tb_apb_master
     access_end = $realtime;
     waiting    = 1'b0;
     #(DRIVE_DELAY_NS);
-    psel    = 1'b0;
     penable = 1'b0;
-    pwrite  = 1'b0;
-    paddr   = 12'($urandom);
-    busy    = 1'b0;
+    if (back_to_back && !aborted) begin
+      select_held = 1'b1;
+    end else begin
+      release_bus();
+    end
+    busy = 1'b0;
+  endtask
+
+  task automatic release_bus();
+    select_held = 1'b0;
+    psel        = 1'b0;
+    penable     = 1'b0;
+    pwrite      = 1'b0;
+    paddr       = 12'($urandom);
   endtask
 
   // ==========================================================================
