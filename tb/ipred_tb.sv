@@ -637,7 +637,8 @@ module ipred_tb;
     finish_case("malformed", 32'h1 << ERROR_LB);
   endtask
 
-  // Modes with the output stalled once, a third of the way in
+  // Modes with the output stalled once, a third of the way in, then the
+  // negative angles and the neighbours below, each after a core reset
   task automatic test_modes();
     power_on_reset();
     enable_block();
@@ -650,6 +651,14 @@ module ipred_tb;
     if (!u_sink.stall_done) begin
       fail("modes: the output stall never started");
     end
+
+    odd_delay();
+    pulse_core_reset("between cases");
+    run_case("angles", "gentle");
+
+    odd_delay();
+    pulse_core_reset("between cases");
+    run_case("neighbours", "gentle");
   endtask
 
   // ==========================================================================
