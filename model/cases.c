@@ -478,25 +478,27 @@ static void put_shuffled_unit(struct builder *builder, int ux, int uy)
   }
 }
 
-static void put_small_cu(struct builder *builder, int x, int y, int w, int h, int last)
+static void put_small_cu(struct builder *builder, int x, int y, int w, int h, int style,
+                         int last)
 {
   struct cu_header header = make_cu(x, y, w, h, ISP_NONE);
   random_modes(&builder->rng, header.mode, 1);
   random_types(&builder->rng, &header);
   header.last = last;
-  put_cu(builder, &header, STYLE_MIXED);
+  put_cu(builder, &header, style);
 }
 
 // In each 32x16 area a 4x4 CU follows a 16x4 CU that lies two block rows
 // below it on its left, with the rows between not reconstructed, so that
-// its left column is substituted from the 16x4 CU's first rows.
+// its left column is substituted from the 16x4 CU's first rows. Extreme
+// coefficients drive those rows far from the 512 of an empty line.
 static void put_below_left_unit(struct builder *builder, int ux, int uy)
 {
   put_unit(builder, ux, uy);
   for (int area = 0; area < 8; area++) {
     int x0 = 32 * (area % 2);
     int y0 = 16 * (area / 2);
-    put_small_cu(builder, x0, y0 + 8, 16, 4, 0);
+    put_small_cu(builder, x0, y0 + 8, 16, 4, STYLE_EXTREME, 0);
 
     // Positive angles below mode 18 predict the template from the left column
     struct cu_header header = make_cu(x0 + 16, y0, 4, 4, ISP_NONE);
@@ -518,9 +520,9 @@ static void put_far_left_unit(struct builder *builder, int ux, int uy)
     for (int i = 0; i < 3; i++) {
       int x0 = 16 * i;
       int y0 = 32 * band;
-      put_small_cu(builder, x0, y0 + 28, 4, 4, 0);
-      put_small_cu(builder, x0 + 4, y0 + 28, 4, 4, 0);
-      put_small_cu(builder, x0 + 4, y0, 16, 16, band == 1 && i == 2);
+      put_small_cu(builder, x0, y0 + 28, 4, 4, STYLE_MIXED, 0);
+      put_small_cu(builder, x0 + 4, y0 + 28, 4, 4, STYLE_MIXED, 0);
+      put_small_cu(builder, x0 + 4, y0, 16, 16, STYLE_MIXED, band == 1 && i == 2);
     }
   }
 }
