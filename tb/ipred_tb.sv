@@ -1323,7 +1323,7 @@ module ipred_tb;
     expect_read(REG_CUS, expected_regs[2], 1'b0, "CUS after a write");
 
     // Back-to-back accesses, each setup phase in the cycle after the access
-    // before, so that a request waits for the acknowledge of the last one
+    // before
     u_apb.back_to_back = 1'b1;
     expect_read(REG_ERROR, expected_regs[0], 1'b0, "ERROR back to back");
     expect_read(REG_STATUS, 32'h1, 1'b0, "STATUS back to back");
