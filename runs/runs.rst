@@ -56,8 +56,9 @@ R15 ran from the netlist to GDS. R08's sign-off run is in its record, R10's
 findings are in R11's, and R11, R12, R14 and R15 are ``make signoff`` from
 a clean checkout. R17 gives the best of its placement trials on R14's
 netlist, none of which reached zero overflow. R04 (the throughput at 4, 8
-and 12 lanes), R09, R13 and R16 (the attempts at the loop bound) are
-simulation runs with records of their own. R01 slacks are the synthesis
+and 12 lanes), R09, R13 and R16 (the attempts at the loop bound) and R20
+(the tests for the surviving mutants) are simulation runs with records of
+their own. R01 slacks are the synthesis
 estimate before any repair, and R02 ran on the loop RTL as first integrated
 at eight lanes, before it was committed. Each run's record gives the paths,
 the diagnosis and the fix.
