@@ -61,8 +61,9 @@ netlist, none of which reached zero overflow. R18 gives the slice spacing
 that cut R15's overflow and was run to GDS. Its func-mode ECO ended with a
 hold miss on a scan input path, which the shift-mode ECO repaired, and the
 sign-off command's slack check passed on the result. R04 (the throughput at
-4, 8 and 12 lanes), R09, R13, R16 and R21 (the attempts at the loop bound) are
-simulation runs with records of their own. R01 slacks are the synthesis
+4, 8 and 12 lanes), R09, R13, R16 and R21 (the attempts at the loop bound)
+and R20 (the tests for the surviving mutants) are simulation runs with
+records of their own. R01 slacks are the synthesis
 estimate before any repair, and R02 ran on the loop RTL as first integrated
 at eight lanes, before it was committed. Each run's record gives the paths,
 the diagnosis and the fix.
