@@ -14,7 +14,7 @@ comma     := ,
 export PLATFORM_DIR
 
 .PHONY: model model_selftest cases cases_check lanes_cycles shapes_cycles all synth floorplan global_place slice_place detail_place picture \
-        clock_tree global_route detail_route eco gds views \
+        clock_tree global_route detail_route eco eco_bus gds views \
         slice_report check_floorplan equiv early signoff_quick ci check_tests \
         check_tests_slices tools_check power_sources clock_report clock_report_fault filled_tracks filled_tracks_fault sim_checks signoff clean FORCE
 
@@ -138,8 +138,13 @@ $(BUILD)/eco.sum: FORCE | $(BUILD)/detail_route.odb
 	$(call inputs_sum,$(BUILD)/detail_route.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
 	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/eco.tcl $(LAYOUT_HOOKS))
 
-$(BUILD)/eco_shift.sum: FORCE | $(BUILD)/eco.odb
+$(BUILD)/eco_bus.sum: FORCE | $(BUILD)/eco.odb
 	$(call inputs_sum,$(BUILD)/eco.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
+	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/eco_bus.tcl flow/frame_store_bus.tcl \
+	  $(LAYOUT_HOOKS))
+
+$(BUILD)/eco_shift.sum: FORCE | $(BUILD)/eco_bus.odb
+	$(call inputs_sum,$(BUILD)/eco_bus.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
 	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/eco.tcl $(LAYOUT_HOOKS))
 
 # ----------------------------------------------------------------------------
@@ -193,11 +198,17 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	@grep -h -E '^(route_violations|antenna_nets|eco_cells)' $(BUILD)/eco.log || true
 eco: $(BUILD)/eco.odb
 
+# Setup repair with the top's bus on the reserved M7 tracks
+$(BUILD)/eco_bus.odb: $(BUILD)/eco_bus.sum
+	$(call layout_stage,eco_bus,LAYOUT_FROM=$(BUILD)/eco.odb LAYOUT_THREADS=$(THREADS))
+	@grep -h -E '^(bus_|open_setup|route_violations|eco_cells)' $(BUILD)/eco_bus.log || true
+eco_bus: $(BUILD)/eco_bus.odb
+
 # The same repair in shift mode, for the hold of the scan paths that only
 # that mode times
 $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.sum
 	@echo "eco_shift into $(BUILD)/eco_shift.odb"
-	@LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/shift.sdc LAYOUT_FROM=$(BUILD)/eco.odb LAYOUT_STAGE=eco_shift \
+	@LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/shift.sdc LAYOUT_FROM=$(BUILD)/eco_bus.odb LAYOUT_STAGE=eco_shift \
 	  LAYOUT_THREADS=$(THREADS) $(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/eco_shift.log 2>&1 \
 	  || (tail -30 $(BUILD)/eco_shift.log; exit 1)
 	@grep -h -E '^(worst slack|tns|Design area|slvt_share|route_violations|antenna_nets|eco_cells)' \

@@ -42,3 +42,46 @@ proc limit_slvt_routed {rules} {
   }
   puts [format "slvt_share %.1f%%" [expr {100.0 * [slvt_share]}]]
 }
+
+# On a routed design, where repair leaves SLVT over its share, the SLVT
+# cells with the most setup slack at their outputs go back to LVT. The
+# flavours share a footprint, so the wires stand as they are.
+proc limit_slvt_by_slack {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set slvt  {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      lappend slvt $inst
+    }
+  }
+  set excess [expr {[llength $slvt] - int(floor($::slvt_limit * $cells))}]
+  if {$excess > 0} {
+    set ranked {}
+    foreach inst $slvt {
+      set slack 1e30
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+          set pin_slack [get_property $pin slack_max]
+          if {$pin_slack ne "" && $pin_slack < $slack} {
+            set slack $pin_slack
+          }
+        }
+      }
+      lappend ranked [list $slack $inst]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+      set inst [lindex $entry 1]
+      set name [[$inst getMaster] getName]
+      replace_cell [$inst getName] [string range $name 0 end-3]_L
+    }
+    puts "slvt_returned $excess"
+  }
+  puts [format "slvt_share %.1f%%" [expr {100.0 * [slvt_share]}]]
+}

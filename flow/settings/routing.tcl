@@ -59,3 +59,5 @@ foreach vt {L SL} {
 set eco_rounds         3
 set eco_setup_margin   5
 set eco_hold_margin    10
+set bus_setup_margin   5
+set bus_rounds         2
