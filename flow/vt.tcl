@@ -3,9 +3,10 @@
 # SLVT share of the standard cells
 # ============================================================================
 
-proc slvt_share {} {
+# Standard cells counted, and the SLVT ones among them
+proc slvt_cells {} {
   set cells 0
-  set slvt  0
+  set slvt  {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} {
@@ -13,10 +14,15 @@ proc slvt_share {} {
     }
     incr cells
     if {[string match *_SL [$master getName]]} {
-      incr slvt
+      lappend slvt $inst
     }
   }
-  expr {double($slvt) / $cells}
+  list $cells $slvt
+}
+
+proc slvt_share {} {
+  lassign [slvt_cells] cells slvt
+  expr {double([llength $slvt]) / $cells}
 }
 
 # Repair takes SLVT cells freely, so slack to spare is given back to LVT
@@ -47,19 +53,7 @@ proc limit_slvt_routed {rules} {
 # cells with the most setup slack at their outputs go back to LVT. The
 # flavours share a footprint, so the wires stand as they are.
 proc limit_slvt_by_slack {} {
-  set block [ord::get_db_block]
-  set cells 0
-  set slvt  {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-      continue
-    }
-    incr cells
-    if {[string match *_SL [$master getName]]} {
-      lappend slvt $inst
-    }
-  }
+  lassign [slvt_cells] cells slvt
   set excess [expr {[llength $slvt] - int(floor($::slvt_limit * $cells))}]
   if {$excess > 0} {
     set ranked {}
