@@ -545,12 +545,16 @@ M9 straps over it. The rows under the south pair carry M8 straps below both
 banks, which feed them from the south as well as from the north.
 
 The coupling of the block's M7 wires to the frame-store bus in the reserved
-tracks is not seen by the block's own extraction. The routed database is
-therefore also timed with a wire on every reserved track (design review,
-S3). The timer has no crosstalk analysis, so the coupling is taken to
-ground at twice its value at SS for setup and left out at FF for hold, as
-for a bus that switches against and with each victim. Setup and hold must
-be met with the tracks filled.
+tracks is not seen by the block's own extraction. Every free M7 track lies
+beside a reserved one, so every M7 wire of the block couples to the bus.
+The routed database is therefore also extracted with a wire on every
+reserved track (design review, S3). The timer has no crosstalk analysis,
+so each coupling to the bus is taken to ground on its victim at twice its
+value at SS for setup and left out at FF for hold, as for a bus that
+switches against and with each victim, while the block's own couplings
+stay as extracted. Setup and hold must be met with the tracks filled. The
+last ECO repairs setup twice in this state, and the Liberty views are
+timed in it.
 
 12 Verification and sign-off
 ============================
