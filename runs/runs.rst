@@ -47,6 +47,10 @@ R15    dffb58a    Global route        n/a       +18.2     0.00      +10.0     7,
 R17    see R17    Global route        n/a       +8.7      n/a       +10.0     5,026     n/a        n/a
 R18    0613e1a    Global route        n/a       +8.7      0.00      +10.0     1,932     n/a        28,843
                   ECO in both modes             +22.4     0.00      -19.2               0          28,887
+R19a   see R19    Global route        n/a       +18.2     0.00      +10.0     7,320     n/a        29,084
+                  ECO in both modes             +10.4     0.00      +12.1               0          29,149
+R19b   see R19    Global route        n/a       -57.9     -0.06     +10.0     8,023     n/a        29,025
+                  ECO in both modes             +6.7      0.00      +11.9               0          29,069
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
 
 R05 gives the cells that each stage added to R03's placement. R06 is the
@@ -60,7 +64,8 @@ a clean checkout. R17 gives the best of its placement trials on R14's
 netlist, none of which reached zero overflow. R18 gives the slice spacing
 that cut R15's overflow and was run to GDS. Its func-mode ECO ended with a
 hold miss on a scan input path, which the shift-mode ECO repaired, and the
-sign-off command's slack check passed on the result. R04 (the throughput at
+sign-off command's slack check passed on the result. R19a and R19b are
+the clock skew trials on R15's RTL, which were not landed. R04 (the throughput at
 4, 8 and 12 lanes), R09, R13, R16 and R21 (the attempts at the loop bound)
 and R20 (the tests for the surviving mutants) are simulation runs with
 records of their own. R01 slacks are the synthesis
