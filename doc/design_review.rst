@@ -64,9 +64,11 @@ S2    The line buffer holds back the write-back    High      An SP writing rows 
       while the next unit overwrites rows 61 to              when the previous unit's write-back has
       63 in the banks                                        read them
 S3    Block timing leaves out coupling to the      Medium    The routed database is also timed with a    ``make filled_tracks`` in the sign-off's
-      frame-store bus in the reserved M7 tracks              wire on every reserved track, coupling      own checks; R15's layout met setup by
-                                                             doubled at SS and left out at FF. The       16.7 ps and hold by 1.6 ps with the
-                                                             views are not yet based on it               tracks filled
+      frame-store bus in the reserved M7 tracks              wire on every reserved track, the           own checks. R15's layout missed setup by
+                                                             coupling to it doubled at SS and left out   63.1 ps once the check was corrected
+                                                             at FF. The last ECO repairs setup in that   (R22); R23 met setup by 6.2 ps and hold
+                                                             state, and the Liberty views are timed in   by 11.3 ps with the tracks filled
+                                                             it
 S4    The effect of ``presetn`` alone on a unit    Medium    Clearing ENABLE, by write or by             ``test=reset_apb``
       in progress was undefined                              ``presetn``, stops acceptance of unit
                                                              headers only; the open unit finishes

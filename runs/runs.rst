@@ -51,6 +51,9 @@ R19a   see R19    Global route        n/a       +18.2     0.00      +10.0     7,
                   ECO in both modes             +10.4     0.00      +12.1               0          29,149
 R19b   see R19    Global route        n/a       -57.9     -0.06     +10.0     8,023     n/a        29,025
                   ECO in both modes             +6.7      0.00      +11.9               0          29,069
+R22    see R22    ECO with the bus    n/a       +5.4      0.00      +12.3     n/a       0          n/a
+R23    0dc3206    Global route        n/a       -90.4     -0.10     +10.0     6,019     n/a        28,900
+                  ECO in both modes             +5.4      0.00      +12.3               0          29,035
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
 
 R05 gives the cells that each stage added to R03's placement. R06 is the
@@ -65,7 +68,9 @@ netlist, none of which reached zero overflow. R18 gives the slice spacing
 that cut R15's overflow and was run to GDS. Its func-mode ECO ended with a
 hold miss on a scan input path, which the shift-mode ECO repaired, and the
 sign-off command's slack check passed on the result. R19a and R19b are
-the clock skew trials on R15's RTL, which were not landed. R04 (the throughput at
+the clock skew trials on R15's RTL, which were not landed. R22 gives the
+ECO stage with the top's bus on its last trial, and R23 is ``make
+signoff`` from a clean checkout. R04 (the throughput at
 4, 8 and 12 lanes), R09, R13, R16 and R21 (the attempts at the loop bound)
 and R20 (the tests for the surviving mutants) are simulation runs with
 records of their own. R01 slacks are the synthesis
