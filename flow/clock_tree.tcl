@@ -19,11 +19,7 @@ set cells_placed [llength [$block getInsts]]
 # Corners
 # ----------------------------------------------------------------------------
 
-foreach lib $fast_cell_libs {
-  read_liberty $lib
-}
-define_scene slow -liberty [concat $cell_libs $macro_libs]
-define_scene fast -liberty [concat $fast_cell_libs $macro_libs]
+define_slow_fast_scenes
 
 set_wire_rc -clock -layer $clock_wire_layer
 

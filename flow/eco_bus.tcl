@@ -27,11 +27,7 @@ set block   [ord::get_db_block]
 set reports $build/eco_bus
 file mkdir $reports
 
-foreach lib $fast_cell_libs {
-  read_liberty $lib
-}
-define_scene slow -liberty [concat $cell_libs $macro_libs]
-define_scene fast -liberty [concat $fast_cell_libs $macro_libs]
+define_slow_fast_scenes
 set_extraction_rules_file $rc_rules
 
 # ----------------------------------------------------------------------------

@@ -23,11 +23,7 @@ set cells_tree [llength [$block getInsts]]
 # Corners
 # ----------------------------------------------------------------------------
 
-foreach lib $fast_cell_libs {
-  read_liberty $lib
-}
-define_scene slow -liberty [concat $cell_libs $macro_libs]
-define_scene fast -liberty [concat $fast_cell_libs $macro_libs]
+define_slow_fast_scenes
 
 # ----------------------------------------------------------------------------
 # Global routing

@@ -47,3 +47,14 @@ proc save_stage {name} {
   write_db  $::build/$name.odb
   write_def $::build/$name.def
 }
+
+# Setup is repaired at the slow corner and hold at both, each a scene of
+# its own cells and the macros' typical view
+proc define_slow_fast_scenes {} {
+  global cell_libs fast_cell_libs macro_libs
+  foreach lib $fast_cell_libs {
+    read_liberty $lib
+  }
+  define_scene slow -liberty [concat $cell_libs $macro_libs]
+  define_scene fast -liberty [concat $fast_cell_libs $macro_libs]
+}
