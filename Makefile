@@ -16,7 +16,7 @@ export PLATFORM_DIR
 .PHONY: model model_selftest cases cases_check lanes_cycles shapes_cycles all synth floorplan global_place slice_place detail_place picture \
         clock_tree global_route detail_route eco eco_bus gds views \
         slice_report check_floorplan equiv early signoff_quick ci check_tests \
-        check_tests_slices tools_check power_sources clock_report clock_report_fault filled_tracks filled_tracks_fault sim_checks signoff clean FORCE
+        check_tests_slices mutant_proofs tools_check power_sources clock_report clock_report_fault filled_tracks filled_tracks_fault sim_checks signoff clean FORCE
 
 all: detail_place picture slice_report
 
@@ -446,6 +446,44 @@ filled_tracks_fault: $(FILL_DEF)
 SIM_CHECKS := SCAN_DEF=$(BUILD)/global_place.def SCAN_CHAINS=$(BUILD)/scan_chains.txt
 sim_checks: $(BUILD)/global_place.odb
 	$(MAKE) --no-print-directory $(SIM_CHECKS) scan_shift reset_x reset_x_netlist scan_shift_fault reset_x_fault
+
+# ----------------------------------------------------------------------------
+# Proofs of surviving mutants
+# ----------------------------------------------------------------------------
+
+# Each harness compares a module with a copy that carries one mutant of the
+# sign-off's draw, or proves an environment fact that such a comparison
+# assumes. The proof task must pass and the fault task, which drops the
+# assumption or checks a false claim, must fail with a trace. A timeout or
+# an undecided proof fails the target.
+FORMAL_BUILD  := build/formal
+MUTANT_COPIES := $(FORMAL_BUILD)/mutants/apred_array_m5.sv $(FORMAL_BUILD)/mutants/apred_loader_m94.sv \
+                 $(FORMAL_BUILD)/mutants/seq_bank_rd_m105.sv
+MUTANT_PROOFS := m105_bank_rd m105_requests m94_parser m94_first_desc m94_loader m5_project
+
+$(FORMAL_BUILD)/mutants/apred_array_m5.sv: rtl/apred_array.sv tests/formal/mutate.tcl
+	tclsh tests/formal/mutate.tcl 5 $(@D)
+$(FORMAL_BUILD)/mutants/apred_loader_m94.sv: rtl/apred_loader.sv tests/formal/mutate.tcl
+	tclsh tests/formal/mutate.tcl 94 $(@D)
+$(FORMAL_BUILD)/mutants/seq_bank_rd_m105.sv: rtl/seq_bank_rd.sv tests/formal/mutate.tcl
+	tclsh tests/formal/mutate.tcl 105 $(@D)
+
+mutant_proofs: $(MUTANT_COPIES)
+	@failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  sby -f tests/formal/$$proof.sby --prefix $(FORMAL_BUILD)/$$proof proof > $(FORMAL_BUILD)/$$proof.proof.log 2>&1; \
+	  proof_status=$$?; \
+	  sby -f tests/formal/$$proof.sby --prefix $(FORMAL_BUILD)/$$proof fault > $(FORMAL_BUILD)/$$proof.fault.log 2>&1; \
+	  fault_status=$$?; \
+	  seconds=$$(awk '{ print $$3 }' $(FORMAL_BUILD)/$${proof}_proof/status 2>/dev/null); \
+	  if [ $$proof_status -eq 0 ] && [ $$fault_status -eq 2 ]; then \
+	    echo "mutant_proofs: $$proof proved in $$seconds s, fault task failed as it must"; \
+	  else \
+	    echo "mutant_proofs: $$proof FAILED (proof exit $$proof_status, fault exit $$fault_status, 2 expected)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "mutant_proofs: PASS"; else echo "mutant_proofs: FAIL"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Sign-off
