@@ -73,7 +73,8 @@ ECO stage with the top's bus on its last trial, and R23 is ``make
 signoff`` from a clean checkout. R04 (the throughput at
 4, 8 and 12 lanes), R09, R13, R16 and R21 (the attempts at the loop bound)
 and R20 (the tests for the surviving mutants) are simulation runs with
-records of their own. R01 slacks are the synthesis
+records of their own, and R26 (the proofs for the surviving mutants) is a
+formal run with its own record. R01 slacks are the synthesis
 estimate before any repair, and R02 ran on the loop RTL as first integrated
 at eight lanes, before it was committed. Each run's record gives the paths,
 the diagnosis and the fix.
