@@ -1,6 +1,6 @@
 // ============================================================================
 // m94_loader.sv
-// Reference loader against mutant 94, first descriptor opening a unit
+// Reference loader against mutant 94
 // ============================================================================
 
 module m94_loader
