@@ -66,8 +66,8 @@ clock gate's latch model in multiclock mode.
 =========
 
 The harnesses and their results are given in the following table. Times
-are those of the proof task in the final ``make mutant_proofs`` run, which
-took 12 minutes in all.
+are those of the proof task in the final ``make mutant_proofs`` run, on
+commit ``d760c3b``, which took 13 minutes in all.
 
 ===================  ========  ========================================  ======  ======  =====
 Harness              Mutant    Claim                                     Time s  Proof   Fault
@@ -77,13 +77,13 @@ Harness              Mutant    Claim                                     Time s 
                                coincide
 ``m105_requests``    105       First output and write-back requests      1       PASS    FAIL
                                after a reset never coincide
-``m94_parser``       94        First SP entry after a reset opens a      2       PASS    FAIL
+``m94_parser``       94        First SP entry after a reset opens a      4       PASS    FAIL
                                unit, and no entry is pushed into a
                                full queue
-``m94_first_desc``   94        First descriptor offered after a reset    7       PASS    FAIL
+``m94_first_desc``   94        First descriptor offered after a reset    10      PASS    FAIL
                                opens a unit
-``m94_loader``       94        Loader outputs equal, given the above     513     PASS    FAIL
-``m5_project``       5 (part)  Template side line never reads R[59] to   6       PASS    FAIL
+``m94_loader``       94        Loader outputs equal, given the above     521     PASS    FAIL
+``m5_project``       5 (part)  Template side line never reads R[59] to   5       PASS    FAIL
                                R[62] at any SP shape
 ===================  ========  ========================================  ======  ======  =====
 
@@ -92,8 +92,8 @@ The target's summary lines were:
 .. code-block:: text
 
    mutant_proofs: m105_bank_rd proved in 9 s, fault task failed as it must
-   mutant_proofs: m94_loader proved in 513 s, fault task failed as it must
-   mutant_proofs: m5_project proved in 6 s, fault task failed as it must
+   mutant_proofs: m94_loader proved in 521 s, fault task failed as it must
+   mutant_proofs: m5_project proved in 5 s, fault task failed as it must
    mutant_proofs: PASS
 
 Mutant 105 changes only which request goes first at the first bank read
