@@ -505,8 +505,11 @@ if {[dict size $sites] != [dict size $sliced]} {
   error "slice_place: some sliced registers have no site"
 }
 
-# The rest of the logic is placed around the fixed slices
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+# The rest of the logic is placed afresh around the fixed slices. An
+# incremental run from the first placement left much of the transform's
+# logic north and south of the slice columns, and its long wires into the
+# western column overflowed global routing there (run R25).
+global_placement -timing_driven -routability_driven -density $place_density
 
 check_macros
 check_supplies 0
