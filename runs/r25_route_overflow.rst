@@ -121,16 +121,16 @@ P2     40% partial blockages over the transform's    13,249                -40.6
        slice columns in the slice stage
 P3     no free site beside the transform's gates     8,063                 -71.3     21.4%
 P4     no room made for wires in the slice stage     12,192                -78.9     23.4%
-P5     the western macros take 7 of the 16 lanes     12,101                n/a       n/a
-       of each pair of spread arrays
+P5     7 lanes of each spread array on a western     12,101                n/a       n/a
+       macro and 9 on an eastern one, not 8 and 8
 P6     the slice stage places the logic afresh       1,303 (554 30 242     +9.0      23.5%
                                                      18 454 5)
 =====  ============================================  ====================  ========  ======
 
 P3 cut the vertical overflow from 1,909 to 563 tracks but raised the
 horizontal one in both columns. P5 also lost with the second seed (9,866),
-and a split of 41% without regard to lanes gave 11,804. The repair of P5
-was not run. P6 was landed.
+and a 45% share for the western macros without regard to lanes gave
+11,804. The repair of P5 was not run. P6 was landed.
 
 Each seed was compared on one global placement, which both flows share,
 as given in the following table.
@@ -235,13 +235,13 @@ with them filled, against +11.9 and +11.3 ps in R23.
 
 With the first seed 1,159 tracks are left after the repair. Of these, 498
 lie in the western column, in front of the gap between the macros as
-before, and 492 in the centre and east, 349 of them in the predictor at
-x = 120 to 160 um, y = 30 to 70 um. With the second and third seeds most of what is left lies in the
-predictor's reference array and lanes (x = 150 to 250 um, y = 55 to 95
-um), where R23's flow also overflowed with those seeds. Its angular
-selection fans out to every lane, and the fresh placement packed the
-predictor there a little tighter (0.61 against 0.56 with the second
-seed). No change was tried for it.
+before, and 492 in the centre and east, 349 of them in the predictor
+at x = 120 to 160 um, y = 30 to 70 um. With the second and third seeds
+most of what is left lies in the predictor's reference array and lanes
+(x = 150 to 250 um, y = 55 to 95 um), where R23's flow also overflowed
+with those seeds. Its angular selection fans out to every lane, and the fresh
+placement packed the predictor there a little tighter (0.61 against 0.56
+with the second seed). No change was tried for it.
 
 9 Not checked
 =============
