@@ -132,7 +132,8 @@ $(BUILD)/global_route.sum: FORCE | $(BUILD)/clock_tree.odb
 
 $(BUILD)/detail_route.sum: FORCE | $(BUILD)/global_route.odb
 	$(call inputs_sum,$(BUILD)/global_route.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
-	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/detail_route.tcl $(LAYOUT_HOOKS))
+	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/detail_route.tcl flow/clock_balance.tcl \
+	  $(LAYOUT_HOOKS))
 
 $(BUILD)/eco.sum: FORCE | $(BUILD)/detail_route.odb
 	$(call inputs_sum,$(BUILD)/detail_route.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
@@ -189,7 +190,7 @@ global_route: $(BUILD)/global_route.odb
 
 $(BUILD)/detail_route.odb: $(BUILD)/detail_route.sum
 	$(call layout_stage,detail_route,LAYOUT_FROM=$(BUILD)/global_route.odb LAYOUT_THREADS=$(THREADS))
-	@grep -h -E '^(route_violations|antenna_nets|repair_cells)' $(BUILD)/detail_route.log || true
+	@grep -h -E '^(clock_balance|route_violations|antenna_nets|repair_cells)' $(BUILD)/detail_route.log || true
 detail_route: $(BUILD)/detail_route.odb
 
 # The last repair, as a stage on the routed database

@@ -66,6 +66,123 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A clock gate whose registers spread wider than clock_gate_span gets a copy
+# for each cluster of them, at the cluster's centroid. The vertical result
+# gate's far registers hung 41 to 87 um from its root buffer, and that hop
+# made them the latest at FF by 8 ps on the extracted wires (run R19).
+# Clusters come from k-means seeded on a grid of that span, and a cluster
+# of fewer than clock_gate_cluster_min registers gives up its seed.
+set span_dbu [ord::microns_to_dbu $clock_gate_span]
+set gate_copies 0
+set gates_split 0
+foreach gate [$block getInsts] {
+  set gate_master [$gate getMaster]
+  if {![string match ICG* [$gate_master getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $sinks] < 2 * $clock_gate_cluster_min} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set columns [expr {max(1, int(ceil(double($x1 - $x0) / $span_dbu)))}]
+  set rows    [expr {max(1, int(ceil(double($y1 - $y0) / $span_dbu)))}]
+  if {$columns * $rows == 1} {
+    continue
+  }
+
+  set centres {}
+  for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+      lappend centres [list [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $columns}] \
+        [expr {$y0 + ($j + 0.5) * ($y1 - $y0) / $rows}]]
+    }
+  }
+  for {set round 0} {$round <= 20} {incr round} {
+    set members [lrepeat [llength $centres] {}]
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set nearest 0
+      set nearest_distance -1
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+        incr index
+      }
+      lset members $nearest [concat [lindex $members $nearest] [list $sink]]
+    }
+    if {$round == 20} {
+      break
+    }
+    set moved {}
+    foreach members_of $members {
+      if {[llength $members_of] >= $clock_gate_cluster_min} {
+        set sx [tcl::mathop::+ 0.0 {*}[lmap sink $members_of {lindex $sink 1}]]
+        set sy [tcl::mathop::+ 0.0 {*}[lmap sink $members_of {lindex $sink 2}]]
+        lappend moved [list [expr {$sx / [llength $members_of]}] [expr {$sy / [llength $members_of]}]]
+      }
+    }
+    if {[llength $moved] == 0} {
+      set moved [list [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]]
+    }
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+  if {[llength $centres] < 2} {
+    continue
+  }
+
+  # The gate keeps the first cluster
+  set width  [[$gate getBBox] getDX]
+  set height [[$gate getBBox] getDY]
+  set index 0
+  foreach centre $centres members_of $members {
+    lassign $centre cx cy
+    set inst $gate
+    if {$index > 0} {
+      set inst [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+      $copy_net setSigType [$gated_net getSigType]
+      foreach pin {CLK ENA SE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$inst findITerm GCLK] connect $copy_net
+      foreach sink $members_of {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $copy_net
+      }
+      incr gate_copies
+    }
+    $inst setLocation [expr {int($cx - $width / 2)}] [expr {int($cy - $height / 2)}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  incr gates_split
+}
+puts "clock_tree: $gates_split clock gates split into $gate_copies more copies"
+detailed_placement
+
 build_clock_trees $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 set cells_tree [expr {[llength [$block getInsts]] - $cells_placed}]
 

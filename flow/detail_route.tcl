@@ -50,6 +50,15 @@ report_worst_slack -min
 # at TT (run R11).
 even_routed_clock_trees $clock_max_slew $clock_max_skew [list -ext_model_file $rc_rules]
 
+# Clock buffers are resized for an even spread of register arrivals on the
+# extracted wires, and the changed cells are placed and routed again
+global_route -start_incremental
+source $flow_dir/clock_balance.tcl
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+extract_parasitics -for_timing -ext_model_file $rc_rules
+
 # Setup and hold are repaired on the routed wires, and each round is routed
 # and extracted again. The kit's delay cells serve hold here too.
 unset_dont_use $hold_delay_cells

@@ -20,6 +20,10 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew     30         ;# ps, the port registers' window at sign-off
 set clock_max_slew     60         ;# ps at register clock pins
 
+# Clock gates are copied where their registers spread wider than this
+set clock_gate_span        60     ;# um
+set clock_gate_cluster_min 8      ;# registers
+
 # The platform prices clock wires at M2 values, about 51 ohm/um, while the
 # trunks route on M5 at 19 ohm/um
 set clock_wire_layer   M5
@@ -28,6 +32,27 @@ set clock_wire_layer   M5
 # driven by a buffer in parallel with the nearest ungated leaf driver
 set macro_clock_pin    clk
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Balance on extracted wires
+# ----------------------------------------------------------------------------
+
+# Sizes that a clock buffer may take, smallest first
+set balance_buffers {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L
+}
+set balance_passes     3
+set balance_rounds     30         ;# cell moves a pass
+set balance_candidates 6          ;# leaves whose ways are tried in a round
+set balance_window     24         ;# ps around the median arrival at each corner
+set balance_scene      slow
+
+# Cell delays of the tree at FF are about half those at SS, while wire
+# delays stay. On R15's routed tree this ratio puts the FF spread at 38.9 ps
+# against 40.2 ps extracted (run R19).
+set balance_fast_cell_ratio 0.5
 
 # ----------------------------------------------------------------------------
 # Repair
