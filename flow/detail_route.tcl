@@ -50,10 +50,24 @@ report_worst_slack -min
 # at TT (run R11).
 even_routed_clock_trees $clock_max_slew $clock_max_skew [list -ext_model_file $rc_rules]
 
-# Clock buffers are resized for an even spread of register arrivals on the
-# extracted wires, and the changed cells are placed and routed again
+# Clock buffers are resized for an even spread of register arrivals at SS
+# and FF. OpenROAD judges them on its own extraction, which is the
+# sign-off's, and the changed cells are placed and routed again here.
+set ::env(BALANCE_DEF)  $build/clock_balance.def
+set ::env(BALANCE_SPEF) $build/clock_balance.spef
+set ::env(BALANCE_OUT)  $reports/clock_resizes.txt
+write_def $::env(BALANCE_DEF)
+exec openroad -exit -no_splash $flow_dir/clock_balance.tcl > $build/clock_balance.log 2>@1
+puts [exec grep {^clock_balance:} $build/clock_balance.log]
+
 global_route -start_incremental
-source $flow_dir/clock_balance.tcl
+set channel [open $::env(BALANCE_OUT)]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line ne ""} {
+    replace_cell {*}$line
+  }
+}
+close $channel
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7

@@ -20,8 +20,11 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew     30         ;# ps, the port registers' window at sign-off
 set clock_max_slew     60         ;# ps at register clock pins
 
-# Clock gates are copied where their registers spread wider than this
-set clock_gate_span        60     ;# um
+# Clock gates are copied where their registers spread wider than this. At
+# 60 um the transform's lane gates took 13 copies, whose subtrees cross the
+# slice columns, and overflow at global route rose from 6,019 to 10,212
+# tracks there (run R24).
+set clock_gate_span        90     ;# um
 set clock_gate_cluster_min 8      ;# registers
 
 # The platform prices clock wires at M2 values, about 51 ohm/um, while the
@@ -47,12 +50,6 @@ set balance_passes     3
 set balance_rounds     30         ;# cell moves a pass
 set balance_candidates 6          ;# leaves whose ways are tried in a round
 set balance_window     24         ;# ps around the median arrival at each corner
-set balance_scene      slow
-
-# Cell delays of the tree at FF are about half those at SS, while wire
-# delays stay. On R15's routed tree this ratio puts the FF spread at 38.9 ps
-# against 40.2 ps extracted (run R19).
-set balance_fast_cell_ratio 0.5
 
 # ----------------------------------------------------------------------------
 # Repair
