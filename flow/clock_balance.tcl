@@ -284,9 +284,12 @@ proc balance_slews_hold {cell} {
 
 # With both corners loaded a name matches a cell of each, and the first,
 # the slow one, stands for both
-proc balance_resize {name master} {
+proc balance_resize {name master {read_times 1}} {
   replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$master] 0]
   sta::find_timing
+  if {!$read_times} {
+    return
+  }
   set top $name
   if {[dict exists $::balance_parent $name]} {
     set top [dict get $::balance_parent $name]
@@ -351,8 +354,9 @@ proc balance_excess {} {
 # Leaf drivers
 # ----------------------------------------------------------------------------
 
-# Each leaf driver outside its window tries the sizes up to two steps
-# either way and keeps the one with the least excess
+# Each leaf driver outside its window tries up to two sizes up when it is
+# late, or down when it is early, and keeps the one with the least excess.
+# Only the leaf itself is read during the trials, and all leaves after.
 proc balance_leaf_drivers {} {
   set resized 0
   foreach leaf [dict keys $::balance_leaves] {
@@ -361,16 +365,20 @@ proc balance_leaf_drivers {} {
     if {$index < 0} {
       continue
     }
+    lassign [balance_excess_of [balance_leaf_times $leaf]] early late
     set best $from
-    set best_excess [tcl::mathop::+ {*}[balance_excess_of [balance_leaf_times $leaf]]]
+    set best_excess [expr {$early + $late}]
     if {$best_excess == 0} {
       continue
     }
-    foreach to [lrange $::balance_buffers [expr {max(0, $index - 2)}] [expr {$index + 2}]] {
-      if {$to eq $from} {
+    set way [expr {$late > $early ? 1 : -1}]
+    foreach steps {1 2} {
+      set to_index [expr {$index + $way * $steps}]
+      if {$to_index < 0 || $to_index >= [llength $::balance_buffers]} {
         continue
       }
-      balance_resize $leaf $to
+      set to [lindex $::balance_buffers $to_index]
+      balance_resize $leaf $to 0
       if {[balance_slews_hold $leaf]} {
         set excess [tcl::mathop::+ {*}[balance_excess_of [balance_leaf_times $leaf]]]
         if {$excess < $best_excess - 0.1} {
@@ -379,12 +387,13 @@ proc balance_leaf_drivers {} {
         }
       }
     }
-    balance_resize $leaf $best
+    balance_resize $leaf $best 0
     if {$best ne $from} {
       dict set ::balance_sizes $leaf $best
       incr resized
     }
   }
+  balance_read_times
   return $resized
 }
 
@@ -469,6 +478,9 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
   set branches [balance_branches]
   puts [format "clock_balance: pass %d, %d leaf drivers and %d branch cells resized, after %d s" \
     $pass $drivers $branches [expr {[clock seconds] - $started}]]
+  if {$drivers + $branches == 0} {
+    break
+  }
 }
 balance_leaf_offsets [dict keys $balance_sizes]
 balance_read_times
