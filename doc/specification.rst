@@ -437,7 +437,9 @@ the wrapper ``clock_mux`` and holds the synchronized resets inactive, and
 ``scan_en`` selects the scan path. Full scan uses 16 chains of equal length
 within one flip-flop, stitched by location. The clock gates are the kit's
 ICG cells behind the wrapper ``clock_gate``, one per register group with a
-common enable, with their test enable on ``scan_en``.
+common enable, with their test enable on ``scan_en``. The layout copies a
+gate whose registers spread wider than 90 um, one copy for each cluster of
+them, and every copy takes the gate's clock, enable and test enable.
 
 9 Timing budget
 ===============

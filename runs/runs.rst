@@ -54,6 +54,10 @@ R19b   see R19    Global route        n/a       -57.9     -0.06     +10.0     8,
 R22    see R22    ECO with the bus    n/a       +5.4      0.00      +12.3     n/a       0          n/a
 R23    0dc3206    Global route        n/a       -90.4     -0.10     +10.0     6,019     n/a        28,900
                   ECO in both modes             +5.4      0.00      +12.3               0          29,035
+R24a   c1da82a    Global route        n/a       -103.4    -0.22     +10.0     10,212    n/a        28,971
+                  ECO in both modes             +6.0      0.00      +12.0               0          29,027
+R24b   f9e819b    Global route        n/a       +27.2     0.00      +10.0     5,754     n/a        29,557
+                  ECO in both modes             +17.3     0.00      +12.0               0          29,629
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
 
 R05 gives the cells that each stage added to R03's placement. R06 is the
@@ -70,7 +74,9 @@ hold miss on a scan input path, which the shift-mode ECO repaired, and the
 sign-off command's slack check passed on the result. R19a and R19b are
 the clock skew trials on R15's RTL, which were not landed. R22 gives the
 ECO stage with the top's bus on its last trial, and R23 is ``make
-signoff`` from a clean checkout. R04 (the throughput at
+signoff`` from a clean checkout. R24a and R24b are the clock skew runs
+on R23's placement, R24a with R19's changes as they were and R24b with the
+balance on the sign-off's extraction. R04 (the throughput at
 4, 8 and 12 lanes), R09, R13, R16 and R21 (the attempts at the loop bound)
 and R20 (the tests for the surviving mutants) are simulation runs with
 records of their own. R01 slacks are the synthesis

@@ -21,7 +21,7 @@ set clock_max_skew     30         ;# ps, the port registers' window at sign-off
 set clock_max_slew     60         ;# ps at register clock pins
 
 # Clock gates are copied where their registers spread wider than this. At
-# 60 um the transform's lane gates took 13 copies, whose subtrees cross the
+# 60 um the transform's lane gates took 14 copies, whose subtrees cross the
 # slice columns, and overflow at global route rose from 6,019 to 10,212
 # tracks there (run R24).
 set clock_gate_span        90     ;# um
