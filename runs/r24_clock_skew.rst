@@ -10,8 +10,9 @@ R24 Clock skew over all registers on the present flow
 1 Runs
 ======
 
-Both runs are ``make gds THREADS=4`` on R23's netlist and placement, whose
-``detail_place.def`` they rebuilt to the byte, followed by
+Both runs are ``make gds THREADS=4`` on R23's netlist. R24a rebuilt R23's
+placement, whose ``detail_place.def`` came out the same to the byte, and
+R24b started from it. Each run was followed by
 ``signoff run signoff/ipred.toml --only equiv,slack,clocks,electrical``
 with an output folder of its own, and by ``make clock_report`` on the
 parasitics of that run (``CLOCK_SPEF_SS`` and ``CLOCK_SPEF_FF``).
@@ -37,33 +38,41 @@ congestion report adds 4,037 tracks of overflow to R23's, 3,577 of them in
 the transform's slice columns between x = 25 and 100 um, where those copies
 and their subtrees stand.
 
-The ends of the spread at SS were these, on the sign-off's parasitics:
+The clock report on R24a read at SS:
 
 .. code-block:: text
 
-   earliest 305.9 ps  clkbuf_0_u_apred__08973__copy2, 40 flops of the u_f_cg copy at (220, 150) um
-   latest   330.8 ps  clkbuf_0_u_seq__02635__copy2, 21 flops of a coefficient queue gate copy at (72, 30) um
-            328 to 330 ps  ungated leaves at x = 163 to 188 um and the transform's accumulate gate copies
+   clk    all          24438    305.9    319.0    330.8     24.9
+   clock_report: clk earliest 305.9 ps at u_apred.u_pred.slice_p1_q[25]$_DFF_P_/CLK, latest 330.8 ps
+     at u_seq.u_coef_port.u_queue.g_entry[1].value[24]$_SDFF_PP0_/CLK
+
+The earliest registers at SS hang on the root buffers of the copies of
+``u_f_cg`` and ``u_b_cg`` at the north edge (220, 150 um), 1 to 4 um from
+their copy. The latest are those of the coefficient queue's gate copies at
+(72, 30 um) and of a parser gate copy, at 328 to 331 ps, together with
+ungated leaves at x = 163 to 188 um and the transform's accumulate gate
+copies.
 
 At FF the latest were the leaves of the ``u_held_cg`` copy (up to 202.4 ps,
 20 to 41 um from the copy) and the 42 flops on the root buffer of
 ``u_seq.u_parser.u_tx_cg`` at the west edge, which spread from 194.3 to
-201.6 ps within the one net. The balance had read 25.2 ps at SS and 18.7 ps
-at FF by its model, and the FF model was 2.9 ps short. On R24a's final
-layout the router's extraction places each register 5.0 to 11.9 ps earlier
-than the sign-off's (7.6 ps on average), and on R23's 0.4 to 7.7 ps, so a
-balance on it works with an error as large as what it has to gain.
+201.6 ps within the one net. The balance had read 25.2 ps at SS and 18.7
+ps at FF by its model, against 24.9 and 21.6 ps on the final layout. On
+R24a's final layout the router's extraction places each register 5.0 to
+11.9 ps earlier than the sign-off's (7.6 ps on average), and on R23's 0.4
+to 7.7 ps, so a balance on it works with an error as large as what it has
+to gain.
 
 3 Change
 ========
 
 * The balance runs in an OpenROAD session, which the detailed route stage
   calls on its DEF. It extracts with the platform's RC rules and layer
-  values, which gave R23's sign-off SPEF to the byte, reads back the clock
-  nets alone, and times SS and FF each in a scene of its own. On R23's
-  layout it read 37.8 ps at SS and 39.6 ps at FF before any resize,
-  against the clock report's 37.8 and 39.9. The stage applies the resizes
-  it returns and routes them. R24b's balance took 268 s.
+  values, which gave R23's sign-off SPEF the same but for its date line,
+  reads back the clock nets alone, and times SS and FF each in a scene of
+  its own. On R23's layout it read 37.8 ps at SS and 39.6 ps at FF before
+  any resize, against the clock report's 37.8 and 39.9. The stage applies
+  the resizes it returns and routes them. R24b's balance took 268 s.
 * Gates are copied only where their registers spread wider than 90 um. A
   trial of the clock tree and global route stages at 90 um gave 15 gates
   with 18 copies (3 in the transform) and 5,754 tracks of overflow, and
@@ -110,11 +119,12 @@ Design area after the ECOs                   29,035 um2      29,027 um2      29,
 R24b meets the 30 ps register-stage budget of the Karaka-IPRED
 specification (section 9) at SS and FF over all registers. The balance
 read 24.0 and 22.3 ps, and the routed repair and the ECO stages that follow
-it add 2.7 ps at SS and 4.4 ps at FF. What is left at FF are the leaves of
-``u_tce.g_slot[0].u_slot.u_w_cg`` at the east edge, 25 to 53 um from the
-gate, which is not copied at 90 um. They stand at 195.7 to 200.0 ps on
-BUFx12f drivers, the largest size the balance tried for them. The earliest
-at both corners are ungated leaves between x = 143 and 213 um.
+it add 2.7 ps at SS and 4.4 ps at FF. The latest registers at both
+corners are the leaves of ``u_tce.g_slot[0].u_slot.u_w_cg`` at the east
+edge, 25 to 53 um from the gate, which is not copied at 90 um. They stand
+at up to 322.8 ps at SS and 200.0 ps at FF, although the balance took all
+15 leaf drivers of that gate to BUFx12f and its root buffer to BUFx16f.
+The earliest at both corners are ungated leaves between x = 143 and 213 um.
 
 5 Not checked
 =============
@@ -130,9 +140,16 @@ RTL) passed, on a placement unchanged from R23.
 The global route of R24b repaired 5,849 cells against R23's 2,278, and the
 design area rose by 594 um2 (2%). The func-mode ECO of R24b ended at
 -7.6 ps of hold in the router's timing, which the bus stage's hold repair
-took to +12.0 ps. The span of 90 um rests on two points, 60 and 90 um, of
-which only 90 was judged at global route before the run. The balance acts
-before the routed repair, so the 2.7 to 4.4 ps that the later stages add
-are not balanced. On R23's layout, whose spread is wider, a pass of the
-balance had not ended after five minutes, and a stage with such a spread
-would take much longer than R24b's.
+took to +12.0 ps. The span of 90 um rests on two global routes, at 60 and
+90 um, and was not varied further. Overflow on one placement has moved by
+hundreds of tracks between runs before (R19b), so 5,754 against R23's
+6,019 is no gain that the span can claim. The balance acts before the
+routed repair, so the 2.7 to 4.4 ps that the later stages add are not
+balanced. On R23's layout, whose spread is wider, a pass of the balance
+had not ended after five minutes, and a stage with such a spread would
+take much longer than R24b's. The balance read R23's FF spread 0.3 ps
+below the clock report, which was not explained.
+
+The balance stops when the SPEF holds fewer clock nets than the design. It
+did so once on R23's layout, while the dots that the SPEF escapes in names
+were not yet allowed for.
