@@ -105,7 +105,8 @@ Setup, func at SS                            +15.5 ps        +5.0 ps         +30
 Hold, worst mode at FF                       +3.7 ps         +11.7 ps        +11.8 ps
 Sign-off slack items                         36 of 36        36 of 36        36 of 36
 Sign-off electrical items                    13 of 13        13 of 13        13 of 13
-Sign-off clocks items                        13 of 13        not finished    CLOCKS_B
+Sign-off clocks items                        13 of 13        not finished    13 of 13
+Clock pin slew at TT, worst (clocks)         48.0 ps         not known       37.7 ps
 Sign-off equivalence items                   6 of 6          6 of 6          6 of 6
 Global route overflow, tracks                6,019           10,212          5,754
 Router violations, antenna nets              0, 0            0, 0            0, 0
@@ -115,6 +116,20 @@ Clock tree cells                             1,026           1,278           1,4
 SLVT share                                   25.0%           24.3%           25.0%
 Design area after the ECOs                   29,035 um2      29,027 um2      29,629 um2
 ===========================================  ==============  ==============  ==============
+
+The sign-off run on R24b ended as follows.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 98 s
+   PASS  electrical   13 of 13 items passed, 1212 s
+   PASS  slack        36 of 36 items passed, 1216 s
+   PASS  clocks       13 of 13 items passed, 2874 s
+   figures: period_ns=0.943 setup_slack_ns=0.030932 hold_slack_ns=0.011762
+   SIGNOFF PARTIAL ipred (not signed off): 4 passed; not run: lock, design, bench, ...
+
+Its figures also give ``clock_skew_ns`` 0.0267, ``port_skew_ns`` 0.0116
+and ``clock_slew_ps`` 37.7.
 
 R24b meets the 30 ps register-stage budget of the Karaka-IPRED
 specification (section 9) at SS and FF over all registers. The balance
