@@ -75,6 +75,7 @@ module apred_loader
   output logic                       subst_start,
   output logic                       subst_start_line,
   input  logic                       subst_done,
+  input  logic                       subst_row_write,
 
   // Last segment that the predictor issued
   input  logic                       issued_any,
@@ -87,7 +88,10 @@ module apred_loader
   input  logic                       tc_busy,
   output logic                       tc_start,
   output logic [7:0]                 tc_above_ready,
-  output logic [7:0]                 tc_left_ready
+  output logic [7:0]                 tc_left_ready,
+  output logic [68:0]                tc_row_late,
+  output logic [68:0]                tc_col_late,
+  output logic                       tc_final
 );
 
   // ==========================================================================
@@ -129,6 +133,7 @@ module apred_loader
   logic [3:0] prev_y4;
   logic [3:0] prev_width4;
   logic [3:0] prev_height4;
+  logic [1:0] prev_log2w;
   logic [1:0] prev_tag;
   logic       prev_same_unit;
   logic       have_sp;
@@ -197,6 +202,7 @@ module apred_loader
       prev_y4        <= '0;
       prev_width4    <= '0;
       prev_height4   <= '0;
+      prev_log2w     <= '0;
       prev_tag       <= '0;
       prev_same_unit <= 1'b0;
       capture_mode   <= 1'b0;
@@ -222,6 +228,7 @@ module apred_loader
         prev_y4        <= cur_desc.y4;
         prev_width4    <= width4;
         prev_height4   <= height4;
+        prev_log2w     <= cur_desc.log2w;
         prev_tag       <= cur_tag;
         prev_same_unit <= have_sp && !sp_desc.unit_first;
         capture_mode   <= have_sp && !sp_desc.unit_first && (started_tag != cur_tag)
@@ -291,6 +298,26 @@ module apred_loader
                  && (block_x < $signed({3'b000, prev_x4}) + $signed({3'b000, prev_width4}))
                  && ($signed({3'b000, cur_desc.y4}) - 7'sd1 >= $signed({3'b000, prev_y4}))
                  && ($signed({3'b000, cur_desc.y4}) - 7'sd1 < $signed({3'b000, prev_y4}) + $signed({3'b000, prev_height4}));
+    end
+  end
+
+  // Copies for the logic that starts after PREP, to keep its load off the
+  // capture decision
+  logic [17:0] prev_col_q;
+  logic [17:0] prev_row_q;
+  logic        setup;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prev_col_q <= '0;
+      prev_row_q <= '0;
+      setup      <= 1'b0;
+    end else begin
+      setup <= (state == PREP);
+      if (state == PREP) begin
+        prev_col_q <= prev_col;
+        prev_row_q <= prev_row;
+      end
     end
   end
 
@@ -747,45 +774,10 @@ module apred_loader
   // Completion
   // ==========================================================================
 
-  // Rows of the previous SP that have passed the adders
-  logic signed [7:0] prev_rows_done;
-  logic signed [7:0] need3_row;
-  logic              need3;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      prev_rows_done <= '0;
-    end else if (state == PREP) begin
-      prev_rows_done <= $signed({2'b00, prev_y4, 2'b00}) - 8'sd1;
-    end else if (rc_valid && (a_tag == prev_tag)) begin
-      for (int s = 0; s < SEGS; s++) begin
-        if (rc_seg_valid[s] && (rc_seg_x4[s] == prev_x4 + prev_width4 - 4'd1)) begin
-          prev_rows_done <= {2'b00, rc_seg_y[s]};
-        end
-      end
-    end
-  end
-
-  // Last row of the previous SP on the distance-3 lines
+  // Previous SP's groups within the line ranges
   always_comb begin
-    logic              col3;
-    logic signed [7:0] col_row;
-    logic signed [7:0] prev_bottom;
-    col3 = 1'b0;
-    for (int q = 0; q < 18; q++) begin
-      if (prev_col[q] && (5'(q) <= row3_top)) begin
-        col3 = 1'b1;
-      end
-    end
-    prev_bottom = $signed({2'b00, prev_y4, 2'b00}) + $signed({2'b00, prev_height4, 2'b00}) - 8'sd1;
-    col_row     = top_y - 8'sd3 + $signed({1'b0, cur_length});
-    if (prev_bottom < col_row) begin
-      col_row = prev_bottom;
-    end
-    need3     = col3 || (|(prev_row & ((18'd1 << (row3_top + 5'd1)) - 18'd1)));
-    need3_row = col3 ? col_row : top_y - 8'sd3;
-    need_any  = (|(prev_col & ((18'd1 << (row1_top + 5'd1)) - 18'd1)))
-             || (|(prev_row & ((18'd1 << (row1_top + 5'd1)) - 18'd1)));
+    need_any = (|(prev_col & ((18'd1 << (row1_top + 5'd1)) - 18'd1)))
+            || (|(prev_row & ((18'd1 << (row1_top + 5'd1)) - 18'd1)));
   end
 
   logic reads_early_done;
@@ -794,9 +786,235 @@ module apred_loader
   assign reads_early_done = (state == LOAD) && !(|col_need) && !(|row_need[3]) && (outstanding_early == 7'd0);
   assign reads_done       = (state == LOAD) && !(|col_need) && !(|row_need) && (outstanding == 7'd0);
 
-  // Distance 3 first: substitution, then the template engine once the
-  // template rows of the previous SP are close enough to arrive before the
-  // engine's difference stage. Distance 1 follows the whole previous SP.
+  // ==========================================================================
+  // Open distance-3 entries
+  // ==========================================================================
+
+  // An entry of the distance-3 line captured from the previous SP is open
+  // until its word is captured. An unavailable group whose substitution
+  // takes its value from such an entry stays open until the line is
+  // substituted a second time, after the last capture.
+  logic [17:0] use3_col;
+  logic [17:0] use3_row;
+  logic [17:0] open_col;
+  logic [17:0] open_row;
+  logic [17:0] tail_col;
+  logic [17:0] tail_row;
+
+  always_comb begin
+    logic fallback_open;
+    logic carry_open;
+    logic source_open;
+    logic found;
+
+    for (int q = 0; q < 18; q++) begin
+      use3_col[q] = avail_col[q] && (5'(q) <= row3_top);
+      use3_row[q] = avail_row[q] && (5'(q) <= row3_top);
+      open_col[q] = prev_col_q[q] && (5'(q) <= row3_top);
+      open_row[q] = prev_row_q[q] && (5'(q) <= row3_top);
+    end
+
+    // First available group in substitution order
+    fallback_open = 1'b0;
+    found         = 1'b0;
+    for (int q = 17; q >= 0; q--) begin
+      if (!found && use3_col[q]) begin
+        fallback_open = open_col[q];
+        found         = 1'b1;
+      end
+    end
+    for (int g = 1; g < 18; g++) begin
+      if (!found && use3_row[g]) begin
+        fallback_open = open_row[g];
+        found         = 1'b1;
+      end
+    end
+
+    // Column chain from the far end
+    source_open = fallback_open;
+    for (int q = 17; q >= 0; q--) begin
+      tail_col[q] = !use3_col[q] && source_open;
+      if (use3_col[q]) begin
+        source_open = open_col[q];
+      end
+    end
+
+    // Corner carry, then the row chain
+    carry_open = fallback_open;
+    found      = 1'b0;
+    for (int q = 0; q < 18; q++) begin
+      if (!found && use3_col[q]) begin
+        carry_open = open_col[q];
+        found      = 1'b1;
+      end
+    end
+    source_open = carry_open;
+    for (int g = 0; g < 18; g++) begin
+      tail_row[g] = !use3_row[g] && source_open;
+      if (use3_row[g]) begin
+        source_open = open_row[g];
+      end
+    end
+  end
+
+  // Captured words of the distance-3 line. A word is written whenever its
+  // entry is open, so the capture window need not be checked again.
+  logic [71:0] col3_capture;
+  logic [17:0] row3_capture;
+
+  always_comb begin
+    col3_capture = '0;
+    row3_capture = '0;
+    for (int s = 0; s < SEGS; s++) begin
+      logic [7:0] entry;
+      logic [6:0] group;
+      entry = {2'b00, rc_seg_y[s]} - top_y + 8'd4;
+      group = {3'b000, rc_seg_x4[s]} - left_x4;
+      if (capture_on && rc_seg_valid[s]) begin
+        if ((group == 7'd0) && (entry < 8'd72)) begin
+          col3_capture[entry[6:0]] = 1'b1;
+        end
+        if (({2'b00, rc_seg_y[s]} == top_y - 8'sd3) && (group < 7'd18)) begin
+          row3_capture[group[4:0]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Words captured in PREP, before the open entries are set
+  logic [71:0] prep_col_capture;
+  logic [17:0] prep_row_capture;
+  logic [71:0] col3_open;
+  logic [17:0] row3_open;
+  logic [17:0] col3_tail;
+  logic [17:0] row3_tail;
+  logic [71:0] col3_open_next;
+  logic [17:0] row3_open_next;
+  logic [17:0] col3_tail_next;
+  logic [17:0] row3_tail_next;
+  logic        open_any;
+  logic        tail_any;
+  logic        redo_started;
+  logic        redo_start;
+
+  assign open_any = (|col3_open) || (|row3_open);
+  assign tail_any = (|col3_tail) || (|row3_tail);
+
+  always_comb begin
+    col3_open_next = col3_open & ~col3_capture;
+    row3_open_next = row3_open & ~row3_capture;
+    col3_tail_next = col3_tail;
+    row3_tail_next = row3_tail;
+    if (redo_start) begin
+      col3_tail_next = '0;
+    end
+    if (redo_started && subst_row_write) begin
+      row3_tail_next = '0;
+    end
+    if (setup) begin
+      for (int e = 0; e < 72; e++) begin
+        col3_open_next[e] = open_col[e / 4] && !col3_capture[e] && !prep_col_capture[e];
+      end
+      row3_open_next = open_row & ~row3_capture & ~prep_row_capture;
+      col3_tail_next = tail_col;
+      row3_tail_next = tail_row;
+    end else if (state != LOAD) begin
+      col3_open_next = '0;
+      row3_open_next = '0;
+      col3_tail_next = '0;
+      row3_tail_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      col3_open        <= '0;
+      row3_open        <= '0;
+      col3_tail        <= '0;
+      row3_tail        <= '0;
+      prep_col_capture <= '0;
+      prep_row_capture <= '0;
+      tc_final         <= 1'b0;
+    end else begin
+      col3_open        <= col3_open_next;
+      row3_open        <= row3_open_next;
+      col3_tail        <= col3_tail_next;
+      row3_tail        <= row3_tail_next;
+      prep_col_capture <= col3_capture;
+      prep_row_capture <= row3_capture;
+      tc_final         <= (state == LOAD) && !setup && !(|col3_open_next) && !(|row3_open_next)
+                       && !(|col3_tail_next) && !(|row3_tail_next);
+    end
+  end
+
+  // The engine starts ahead of tc_final when the rows of the previous SP
+  // up to its last open distance-3 entry, less the one in progress, take
+  // about as many cycles to arrive as the engine's issue and its four-cycle
+  // wait for dropped jobs, within two rows. Earlier, more of its jobs would
+  // read open rows and be dropped. Later, they would be run again after a
+  // longer wait than a start on tc_final.
+  logic [6:0]  open_rows;
+  logic [6:0]  row_rows;
+  logic [11:0] open_cycles;
+  logic [11:0] issue_cycles;
+  logic [11:0] open_window;
+  logic        early;
+
+  // Last open column row, fixed once the open entries are set
+  logic signed [7:0] col_last_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      col_last_row <= '0;
+    end else if (setup) begin
+      col_last_row <= top_y - 8'sd4;
+      for (int e = 0; e < 72; e++) begin
+        if (open_col[e / 4]) begin
+          col_last_row <= top_y - 8'sd4 + 8'(e);
+        end
+      end
+    end
+  end
+
+  // Rows are registered before the compare. A row of the previous SP
+  // takes prev_width4 / SEGS cycles, its last word is captured four cycles
+  // after its issue, and the engine issues JOBS jobs a cycle.
+  logic [6:0] wait_rows;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_rows <= '0;
+    end else begin
+      wait_rows <= (open_rows > row_rows) ? open_rows : row_rows;
+    end
+  end
+
+  assign open_cycles  = ((12'(wait_rows - 7'd1) << prev_log2w) + 12'(4 * SEGS)) * 12'(TCE_LANES / 8);
+  assign issue_cycles = (12'(width4 + height4) * 12'd6 + 12'(4 * (TCE_LANES / 8))) * 12'(SEGS);
+  assign open_window  = 12'(2 * SEGS * (TCE_LANES / 8)) << prev_log2w;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early <= 1'b0;
+    end else begin
+      early <= (state == LOAD) && (wait_rows != 7'd0) && (open_cycles >= issue_cycles)
+            && (open_cycles < issue_cycles + open_window);
+    end
+  end
+
+  // C[j] is column entry j + 1 and R[i] row entry i + 1
+  for (genvar i = 0; i < 69; i++) begin : g_late
+    assign tc_col_late[i] = col3_open[i + 1] || col3_tail[(i + 1) / 4];
+    assign tc_row_late[i] = row3_open[(i + 1) / 4] || row3_tail[(i + 1) / 4];
+  end
+
+  // ==========================================================================
+  // Substitution and engine start
+  // ==========================================================================
+
+  // Distance 3 is substituted as soon as its reads are done, and again
+  // after the last capture when an open entry feeds a substituted group.
+  // Distance 1 follows the whole previous SP.
   logic subst3_started;
   logic subst3_done;
   logic subst1_started;
@@ -805,15 +1023,18 @@ module apred_loader
   logic released;
   logic subst_busy;
 
-  assign subst_start      = (!subst3_started && reads_early_done && (!need3 || (prev_rows_done >= need3_row)))
-                         || (subst3_done && !subst1_started && reads_done && (!need_any || prev_complete)
-                             && !subst_busy);
-  assign subst_start_line = !subst3_started;
+  assign redo_start       = subst3_done && tail_any && !open_any && !redo_started && !subst_busy;
+  assign subst_start      = (!subst3_started && reads_early_done) || redo_start
+                         || (subst3_done && !tail_any && !subst1_started && reads_done
+                             && (!need_any || prev_complete) && !subst_busy);
+  assign subst_start_line = !subst3_started || redo_start;
 
-  // The engine starts before the previous SP has reached the adders and
-  // holds each job until its template samples are in the array
-  assign tc_start = (subst3_done || (subst_done && !subst1_started)) && !tc_started && reads_done
-                 && rank_free && tc_free;
+  // The engine starts before the previous SP has reached the adders. It
+  // drops a job that reads an open entry and runs it again once
+  // tc_final is set, and holds a job until its template samples are in
+  // the array.
+  assign tc_start = (subst3_done || (subst_done && !subst1_started && !redo_started)) && !tc_started && reads_done
+                 && rank_free && tc_free && (tc_final || early);
   assign copy     = subst1_done && released && copy_free;
 
   always_ff @(posedge clk) begin
@@ -823,6 +1044,7 @@ module apred_loader
       subst1_started <= 1'b0;
       subst1_done    <= 1'b0;
       subst_busy     <= 1'b0;
+      redo_started   <= 1'b0;
       tc_started     <= 1'b0;
       released       <= 1'b0;
     end else if (state != LOAD) begin
@@ -831,6 +1053,7 @@ module apred_loader
       subst1_started <= 1'b0;
       subst1_done    <= 1'b0;
       subst_busy     <= 1'b0;
+      redo_started   <= 1'b0;
       tc_started     <= 1'b0;
       released       <= 1'b0;
     end else begin
@@ -838,6 +1061,8 @@ module apred_loader
         subst_busy <= 1'b1;
         if (!subst3_started) begin
           subst3_started <= 1'b1;
+        end else if (redo_start) begin
+          redo_started <= 1'b1;
         end else begin
           subst1_started <= 1'b1;
         end
@@ -889,10 +1114,28 @@ module apred_loader
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      above_ready[n] = !prev_row[n + 1]
+      above_ready[n] = !prev_row_q[n + 1]
                     || passed(top_y - 8'sd1, cur_desc.x4 + 4'(n), prev_issuing, issued_row, issued_x4);
-      left_ready[n]  = !prev_col[n + 1]
+      left_ready[n]  = !prev_col_q[n + 1]
                     || passed(top_y + 8'(4 * n + 3), cur_desc.x4 - 4'd1, prev_issuing, issued_row, issued_x4);
+    end
+  end
+
+  // Rows of the previous SP still to be issued up to the last open entry
+  // of each distance-3 line
+  always_comb begin
+    logic signed [7:0] progress;
+    logic signed [7:0] rows;
+    progress  = prev_issuing ? issued_row : $signed({2'b00, prev_y4, 2'b00});
+    rows      = col_last_row - progress;
+    open_rows = '0;
+    if ((col3_open != '0) && (rows >= 0)) begin
+      open_rows = 7'(rows) + 7'd1;
+    end
+    rows     = top_y - 8'sd3 - progress;
+    row_rows = '0;
+    if ((row3_open != '0) && (rows >= 0)) begin
+      row_rows = 7'(rows) + 7'd1;
     end
   end
 

@@ -141,6 +141,9 @@ module ipred
   logic [7:0]                 tc_left_used;
   logic [7:0]                 tc_above_ready;
   logic [7:0]                 tc_left_ready;
+  logic [68:0]                tc_row_late;
+  logic [68:0]                tc_col_late;
+  logic                       tc_final;
   logic                       tc_free;
   logic                       tc_busy;
   logic                       tc_rank_valid;
@@ -244,6 +247,9 @@ module ipred
     .tc_left_used   (tc_left_used),
     .tc_above_ready (tc_above_ready),
     .tc_left_ready  (tc_left_ready),
+    .tc_row_late    (tc_row_late),
+    .tc_col_late    (tc_col_late),
+    .tc_final       (tc_final),
     .tc_free        (tc_free),
     .tc_busy        (tc_busy),
     .tc_rank_valid  (tc_rank_valid),
@@ -277,6 +283,9 @@ module ipred
     .tc_left_used   (tc_left_used),
     .tc_above_ready (tc_above_ready),
     .tc_left_ready  (tc_left_ready),
+    .tc_row_late    (tc_row_late),
+    .tc_col_late    (tc_col_late),
+    .tc_final       (tc_final),
     .tc_free        (tc_free),
     .tc_busy        (tc_busy),
     .tc_rank_valid  (tc_rank_valid),

@@ -37,6 +37,9 @@ module ipred_apred
   output logic [7:0]                 tc_left_used,
   output logic [7:0]                 tc_above_ready,
   output logic [7:0]                 tc_left_ready,
+  output logic [68:0]                tc_row_late,
+  output logic [68:0]                tc_col_late,
+  output logic                       tc_final,
   input  logic                       tc_free,
   input  logic                       tc_busy,
   input  logic                       tc_rank_valid,
@@ -129,6 +132,7 @@ module ipred_apred
   logic                  subst_start;
   logic                  subst_start_line;
   logic                  subst_done;
+  logic                  subst_row_write;
   logic [2:0]            stage_valid;
   logic [2:0][1:0]       stage_tag;
   logic [SEGS-1:0]       window_seg_valid;
@@ -197,6 +201,7 @@ module ipred_apred
     .subst_start      (subst_start),
     .subst_start_line (subst_start_line),
     .subst_done       (subst_done),
+    .subst_row_write  (subst_row_write),
     .issued_any       (issued_any),
     .issued_tag       (issued_tag),
     .issued_x4        (issued_x4),
@@ -205,7 +210,10 @@ module ipred_apred
     .tc_busy          (tc_busy),
     .tc_start         (tc_start),
     .tc_above_ready   (tc_above_ready),
-    .tc_left_ready    (tc_left_ready)
+    .tc_left_ready    (tc_left_ready),
+    .tc_row_late      (tc_row_late),
+    .tc_col_late      (tc_col_late),
+    .tc_final         (tc_final)
   );
 
   // ==========================================================================
@@ -222,7 +230,6 @@ module ipred_apred
   logic              subst_col_write;
   logic [17:0]       subst_col_en;
   logic [17:0][9:0]  subst_col_value;
-  logic              subst_row_write;
   logic [17:0]       subst_row_en;
   logic [17:0][9:0]  subst_row_value;
 

@@ -15,6 +15,8 @@ module ipred_tce
   // tc_start for the ranking; lines and template are read until the last
   // job's difference stage, four cycles after its issue. A job waits for
   // its block's ready bit, which is registered and may rise after tc_start.
+  // Entries flagged late may still change. A job that reads one is dropped
+  // and issued again once tc_final is set.
   input  logic                       tc_start,
   input  logic [1:0]                 tc_log2w,
   input  logic [1:0]                 tc_log2h,
@@ -27,6 +29,9 @@ module ipred_tce
   input  logic [7:0]                 tc_left_used,
   input  logic [7:0]                 tc_above_ready,
   input  logic [7:0]                 tc_left_ready,
+  input  logic [68:0]                tc_row_late,
+  input  logic [68:0]                tc_col_late,
+  input  logic                       tc_final,
   output logic                       tc_free,
   output logic                       tc_busy,
 
@@ -127,75 +132,193 @@ module ipred_tce
   // a cycle of its own. A mode's line is built in the first cycle in which
   // the mode two before it is no longer being issued, which never holds up
   // an issue with at least JOBS blocks.
-  logic       pack;
-  logic       running;
-  logic [2:0] mode_index;
-  logic [4:0] block_index;
-  logic [2:0] build_index;
-  logic [3:0] drain;
-  logic       issue;
-  logic [2:0] issue_mode;
-  logic [4:0] issue_block;
-  logic [2:0] issue_build;
-  logic       build;
-  logic       last_cycle;
-  logic [5:0] next_block;
-  logic       wraps;
+  //
+  // The first pass issues every job. A job whose block is not ready while
+  // entries are still late, or whose window holds a late entry, is dropped
+  // and marked. Once the window stage is clear, a second pass issues the
+  // marked jobs between the first and the last marked block, with every
+  // line built again after tc_final.
+  logic        pack;
+  logic        running;
+  logic        replay;
+  logic        verdict;
+  logic [2:0]  mode_index;
+  logic [4:0]  block_index;
+  logic [2:0]  build_index;
+  logic [3:0]  drain;
+  logic        issue;
+  logic        active;
+  logic [2:0]  issue_mode;
+  logic [4:0]  issue_block;
+  logic [2:0]  issue_build;
+  logic        build;
+  logic        last_cycle;
+  logic [5:0]  next_block;
+  logic        wraps;
+  logic [4:0]  span;
+  logic [4:0]  first;
+  logic [4:0]  stop;
+  logic [5:0][15:0] marked;
+  logic [15:0] marked_any;
+  logic        late_seen;
+  logic        front_busy;
+  logic        finish;
+  logic [JOBS-1:0] drop_q;
+  logic [JOBS-1:0] late_q;
 
-  assign pack        = (blocks >= 5'(JOBS));
-  // The indexes return to zero after each SP, so the tc_start cycle needs
-  // no select of its own
+  // The pass's blocks run from first to stop - 1, registered so that the
+  // issue logic starts from flops. The indexes return to zero after each
+  // SP, so the tc_start cycle needs no select of its own.
+  assign pack        = (span >= 5'(JOBS));
   assign issue_mode  = mode_index;
   assign issue_block = block_index;
   assign issue_build = build_index;
-  assign build       = (tc_start || running) && (issue_build != 3'd6)
+  assign active      = (tc_start || running) && !verdict && (!replay || tc_final);
+  assign build       = active && (issue_build != 3'd6)
                     && ((issue_build < 3'd2) || (issue_mode >= issue_build - 3'd1));
   assign next_block  = {1'b0, issue_block} + 6'(JOBS);
-  assign wraps       = !pack || (next_block >= {1'b0, blocks});
+  assign wraps       = !pack || (next_block >= {1'b0, stop});
   assign last_cycle  = wraps && (issue_mode == 3'd5);
+  assign finish      = replay || (tc_final && !late_seen && (marked_any == '0) && (drop_q == '0) && (late_q == '0));
 
   // Every mode of the cycle's jobs has its line by the window stage, and
   // every block of them its template samples
   logic [2:0]      last_mode;
   logic [JOBS-1:0] slot_wait;
+  logic [JOBS-1:0] slot_drop;
+  logic [JOBS-1:0][2:0] slot_mode;
+  logic [JOBS-1:0][3:0] slot_block;
 
-  assign last_mode = (pack && (next_block > {1'b0, blocks}) && (issue_mode != 3'd5)) ? issue_mode + 3'd1 : issue_mode;
-  assign issue     = (tc_start || running) && ((last_mode < issue_build) || (build && (last_mode == issue_build)))
+  assign last_mode = (pack && (next_block > {1'b0, stop}) && (issue_mode != 3'd5)) ? issue_mode + 3'd1 : issue_mode;
+  assign issue     = active && ((last_mode < issue_build) || (build && (last_mode == issue_build)))
                   && (slot_wait == '0);
+
+  always_comb begin
+    marked_any = '0;
+    for (int m = 0; m < 6; m++) begin
+      marked_any = marked_any | marked[m];
+    end
+  end
+
+  // Lowest and highest marked blocks
+  logic [3:0] first_marked;
+  logic [3:0] last_marked;
+
+  always_comb begin
+    first_marked = 4'd0;
+    last_marked  = 4'd0;
+    for (int k = 15; k >= 0; k--) begin
+      if (marked_any[k]) begin
+        first_marked = 4'(k);
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      if (marked_any[k]) begin
+        last_marked = 4'(k);
+      end
+    end
+  end
+
+  // Marks are written a cycle after the drop
+  logic [JOBS-1:0]      late_drop;
+  logic [JOBS-1:0][3:0] late_block;
+  logic [6:0][JOBS-1:0][2:0] mode_delay;
+  logic [JOBS-1:0][2:0] drop_mode_q;
+  logic [JOBS-1:0][3:0] drop_block_q;
+  logic [JOBS-1:0][2:0] late_mode_q;
+  logic [JOBS-1:0][3:0] late_block_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_q <= '0;
+      late_q <= '0;
+    end else begin
+      drop_q <= slot_drop & {JOBS{issue}};
+      late_q <= late_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_mode_q  <= slot_mode;
+    drop_block_q <= slot_block;
+    late_mode_q  <= mode_delay[2];
+    late_block_q <= late_block;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       running     <= 1'b0;
+      replay      <= 1'b0;
+      verdict     <= 1'b0;
       mode_index  <= 3'd0;
       block_index <= 5'd0;
       build_index <= 3'd0;
       drain       <= 4'd0;
+      span        <= 5'd0;
+      first       <= 5'd0;
+      stop        <= 5'd0;
+      marked      <= '0;
     end else begin
+      if (!running) begin
+        span  <= (5'd1 << tc_log2w) + (5'd1 << tc_log2h);
+        first <= 5'd0;
+        stop  <= (5'd1 << tc_log2w) + (5'd1 << tc_log2h);
+      end
       if (tc_start) begin
         running     <= 1'b1;
+        replay      <= 1'b0;
         mode_index  <= 3'd0;
         block_index <= 5'd0;
         build_index <= 3'd0;
+        marked      <= '0;
       end
       if (build) begin
         build_index <= issue_build + 3'd1;
       end
       if (issue) begin
         if (last_cycle) begin
-          running     <= 1'b0;
           mode_index  <= 3'd0;
           block_index <= 5'd0;
           build_index <= 3'd0;
+          if (finish) begin
+            running <= 1'b0;
+            replay  <= 1'b0;
+          end else begin
+            verdict <= 1'b1;
+          end
         end else if (wraps) begin
           mode_index  <= issue_mode + 3'd1;
-          block_index <= pack ? 5'(next_block - {1'b0, blocks}) : 5'd0;
+          block_index <= pack ? 5'(next_block - {1'b0, span}) : first;
         end else begin
           block_index <= next_block[4:0];
         end
       end
 
+      // Second pass once every dropped job of the first is marked
+      if (verdict && !front_busy) begin
+        verdict <= 1'b0;
+        if (marked_any != '0) begin
+          replay      <= 1'b1;
+          block_index <= {1'b0, first_marked};
+          first       <= {1'b0, first_marked};
+          stop        <= {1'b0, last_marked} + 5'd1;
+          span        <= {1'b0, last_marked} - {1'b0, first_marked} + 5'd1;
+        end else begin
+          running <= 1'b0;
+        end
+      end
+
+      for (int j = 0; j < JOBS; j++) begin
+        if (drop_q[j]) begin
+          marked[drop_mode_q[j]][drop_block_q[j]] <= 1'b1;
+        end
+        if (late_q[j]) begin
+          marked[late_mode_q[j]][late_block_q[j]] <= 1'b1;
+        end
+      end
+
       // Costs are complete eight cycles after the last issue
-      if (issue && last_cycle) begin
+      if ((issue && last_cycle && finish) || (verdict && !front_busy && (marked_any == '0))) begin
         drain <= 4'd8;
       end else if (drain != 4'd0) begin
         drain <= drain - 4'd1;
@@ -226,6 +349,11 @@ module ipred_tce
   logic [33:0][9:0]   ext;
   logic [73:0][9:0]   line;
   logic [1:0][73:0][9:0] line_q;
+  logic [39:0]        main_late;
+  logic [68:0][9:0]   side_late;
+  logic [33:0][9:0]   ext_late;
+  logic [73:0]        line_late;
+  logic [1:0][73:0]   line_late_q;
 
   // A line is loaded two cycles after the build decision, as its jobs
   // reach the position registers, so it is in place for their window stage
@@ -277,12 +405,53 @@ module ipred_tce
     .ext       (ext)
   );
 
+  // Late flags take the same projection as the samples
+  assign main_late = load_vertical ? tc_row_late[39:0] : tc_col_late[39:0];
+
+  for (genvar i = 0; i < 69; i++) begin : g_side_late
+    assign side_late[i] = {9'd0, load_vertical ? tc_col_late[i] : tc_row_late[i]};
+  end
+
+  apred_project #(
+    .REACH (34),
+    .SIDE  (69)
+  ) u_project_late (
+    .side      (side_late),
+    .length    (length),
+    .magnitude (magnitude),
+    .ext       (ext_late)
+  );
+
   // Entry 34 is the corner; entries below it are projected side samples
   for (genvar q = 0; q < 74; q++) begin : g_line
     if (q < 34) begin : g_ext
-      assign line[q] = ext[33 - q];
+      assign line[q]      = ext[33 - q];
+      assign line_late[q] = ext_late[33 - q][0];
     end else begin : g_main
-      assign line[q] = main[q - 34];
+      assign line[q]      = main[q - 34];
+      assign line_late[q] = main_late[q - 34];
+    end
+  end
+
+  // Each late flag is spread over the seven entries below it, the width of
+  // a job's window, so that a job looks up its start alone
+  logic [73:0] window_late;
+
+  always_comb begin
+    for (int q = 0; q < 74; q++) begin
+      window_late[q] = 1'b0;
+      for (int e = q; (e < q + 7) && (e < 74); e++) begin
+        window_late[q] = window_late[q] | line_late[e];
+      end
+    end
+  end
+
+  // Late entries in any line of this SP
+  always_ff @(posedge clk) begin
+    if (rst || tc_start) begin
+      late_seen <= 1'b0;
+    end else if (load && (line_late != '0)) begin
+      late_seen <= 1'b1;
     end
   end
 
@@ -297,11 +466,15 @@ module ipred_tce
       .gclk    (line_clk)
     );
 
+    logic [73:0]      flags_q;
+
     always_ff @(posedge line_clk) begin
       value_q <= line;
+      flags_q <= window_late;
     end
 
-    assign line_q[p] = value_q;
+    assign line_q[p]      = value_q;
+    assign line_late_q[p] = flags_q;
   end
 
   // ==========================================================================
@@ -327,7 +500,18 @@ module ipred_tce
 
   logic [JOBS-1:0]        sum_valid;
   logic [JOBS-1:0][15:0]  sum;
-  logic [JOBS-1:0][2:0]   slot_mode;
+  logic [JOBS-1:0]        slot_front;
+  logic [15:0]            used_now;
+  logic [15:0]            used_next;
+
+  // Blocks of this mode and the next to issue in this pass. Eight entries,
+  // so that a 3-bit mode index stays in range.
+  logic [7:0][15:0]       marked_table;
+
+  assign marked_table = {32'd0, marked};
+
+  assign used_now  = used & (replay ? marked_table[issue_mode] : 16'hFFFF);
+  assign used_next = used & (replay ? marked_table[(issue_mode == 3'd5) ? 3'd5 : issue_mode + 3'd1] : 16'hFFFF);
 
   for (genvar j = 0; j < JOBS; j++) begin : g_slot
     logic [5:0] position;
@@ -337,16 +521,21 @@ module ipred_tce
     logic [2:0] block;
     logic       valid;
 
+    logic       in_range;
+    logic       eligible;
+
     assign position     = {1'b0, issue_block} + 6'(j);
-    assign second       = pack && (position >= {1'b0, blocks});
-    assign block_number = second ? 5'(position - {1'b0, blocks}) : position[4:0];
+    assign second       = pack && (position >= {1'b0, stop});
+    assign block_number = second ? 5'(position - {1'b0, span}) : position[4:0];
     assign above        = (block_number < width4);
     assign block        = above ? block_number[2:0] : 3'(block_number - width4);
-    assign valid        = issue && (second ? (issue_mode != 3'd5) : (position < {1'b0, blocks}))
-                       && used[block_number[3:0]];
-    assign slot_wait[j] = (second ? (issue_mode != 3'd5) : (position < {1'b0, blocks}))
-                       && used[block_number[3:0]] && !ready[block_number[3:0]];
     assign slot_mode[j] = second ? issue_mode + 3'd1 : issue_mode;
+    assign slot_block[j] = block_number[3:0];
+    assign in_range     = second ? (issue_mode != 3'd5) : (position < {1'b0, stop});
+    assign eligible     = in_range && (second ? used_next[block_number[3:0]] : used_now[block_number[3:0]]);
+    assign slot_wait[j] = eligible && !ready[block_number[3:0]] && (replay || tc_final);
+    assign slot_drop[j] = eligible && !ready[block_number[3:0]] && !replay && !tc_final;
+    assign valid        = issue && eligible && ready[block_number[3:0]];
 
     // Jobs are registered before their window starts are worked out
     logic              job_valid;
@@ -374,6 +563,11 @@ module ipred_tce
       job_vertical <= second ? vertical_next : vertical_first;
     end
 
+    logic       late_above;
+    logic [2:0] late_index;
+
+    assign late_block[j] = late_above ? {1'b0, late_index} : 4'(width4 + 5'(late_index));
+
     tce_slot u_slot (
       .clk         (clk),
       .rst         (rst),
@@ -385,19 +579,25 @@ module ipred_tce
       .angle       (job_angle),
       .vertical    (job_vertical),
       .line        (line_q),
+      .line_late   (line_late_q),
       .above       (tc_above),
       .left        (tc_left),
+      .front_busy  (slot_front[j]),
+      .late        (late_drop[j]),
+      .late_above  (late_above),
+      .late_index  (late_index),
       .sum_valid   (sum_valid[j]),
       .sum         (sum[j])
     );
   end
+
+  assign front_busy = (job_busy != '0) || (slot_front != '0) || (drop_q != '0) || (late_q != '0);
 
   // ==========================================================================
   // Costs
   // ==========================================================================
 
   // Mode of each slot's job from issue to its block sum
-  logic [6:0][JOBS-1:0][2:0] mode_delay;
   logic [5:0][19:0]          cost;
 
   always_ff @(posedge clk) begin
@@ -447,5 +647,39 @@ module ipred_tce
     !(tc_start || running) || ((tc_log2w == issue_log2w) && (tc_log2h == issue_log2h)
                                && (tc_modes == issue_modes) && (tc_above_used == issue_above_used)
                                && (tc_left_used == issue_left_used)));
+
+  // No job of the second pass reads a late entry
+  logic [2:0] replay_issue;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_issue <= '0;
+    end else begin
+      replay_issue <= {replay_issue[1:0], issue && replay};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(replay_issue[2] && (late_drop != '0)));
+
+  // An entry that is not flagged late holds its value while the engine
+  // runs, up to the end of the line
+  logic [68:0][9:0] row_before;
+  logic [68:0][9:0] col_before;
+  logic [68:0]      row_late_before;
+  logic [68:0]      col_late_before;
+
+  always_ff @(posedge clk) begin
+    row_before      <= tc_row;
+    col_before      <= tc_col;
+    row_late_before <= tc_row_late;
+    col_late_before <= tc_col_late;
+  end
+
+  for (genvar i = 0; i < 69; i++) begin : g_hold
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(running && (7'(i) < length + 7'd1) && !row_late_before[i] && (tc_row[i] != row_before[i])));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(running && (7'(i) < length + 7'd1) && !col_late_before[i] && (tc_col[i] != col_before[i])));
+  end
 
 endmodule

@@ -18,8 +18,15 @@ module tce_slot (
 
   // Reference lines of two modes, and the template
   input  logic [1:0][73:0][9:0]  line,
+  input  logic [1:0][73:0]       line_late,
   input  logic [1:0][31:0][9:0]  above,
   input  logic [1:0][31:0][9:0]  left,
+
+  // Jobs before the window stage, and a job dropped there
+  output logic                   front_busy,
+  output logic                   late,
+  output logic                   late_above,
+  output logic [2:0]             late_index,
 
   // Block cost
   output logic                   sum_valid,
@@ -137,6 +144,19 @@ module tce_slot (
       .window (window[s])
     );
   end
+
+  // A job whose window holds a late entry is dropped here. Entry q of a
+  // late line is set when any of the seven entries from q on is late.
+  logic [127:0] late_flags;
+  logic         late_read;
+
+  assign late_flags = {54'd0, line_late[j_line]};
+  assign late_read  = late_flags[j_start[0]] || late_flags[j_start[1]];
+
+  assign late       = j_valid && late_read;
+  assign late_above = j_above;
+  assign late_index = j_block;
+  assign front_busy = p_valid || j_valid;
 
   // Taps are picked from the window before the register, and the filter
   // weights are looked up there too, so that the filter stage starts from
@@ -321,7 +341,7 @@ module tce_slot (
     end else begin
       p_valid   <= job_valid;
       j_valid   <= p_valid;
-      w_valid   <= j_valid;
+      w_valid   <= j_valid && !late_read;
       e_valid   <= w_valid;
       h_valid   <= e_valid;
       sum_valid <= h_valid;
