@@ -894,7 +894,8 @@ module apred_loader
   logic [17:0] row3_tail_next;
   logic        open_any;
   logic        tail_any;
-  logic        redo_started;
+  logic        final_started;
+  logic        final_run;
   logic        redo_start;
 
   assign open_any = (|col3_open) || (|row3_open);
@@ -905,10 +906,10 @@ module apred_loader
     row3_open_next = row3_open & ~row3_capture;
     col3_tail_next = col3_tail;
     row3_tail_next = row3_tail;
-    if (redo_start) begin
+    if (final_run) begin
       col3_tail_next = '0;
     end
-    if (redo_started && subst_row_write) begin
+    if (final_started && subst_row_write) begin
       row3_tail_next = '0;
     end
     if (setup) begin
@@ -1014,6 +1015,8 @@ module apred_loader
 
   // Distance 3 is substituted as soon as its reads are done, and again
   // after the last capture when an open entry feeds a substituted group.
+  // The first substitution is the final one when no entry is open by then,
+  // and waits for the open entries to be set.
   // Distance 1 follows the whole previous SP.
   logic subst3_started;
   logic subst3_done;
@@ -1023,8 +1026,9 @@ module apred_loader
   logic released;
   logic subst_busy;
 
-  assign redo_start       = subst3_done && tail_any && !open_any && !redo_started && !subst_busy;
-  assign subst_start      = (!subst3_started && reads_early_done) || redo_start
+  assign redo_start       = subst3_done && tail_any && !open_any && !final_started && !subst_busy;
+  assign final_run        = subst_start && subst_start_line && !open_any;
+  assign subst_start      = (!subst3_started && reads_early_done && !setup) || redo_start
                          || (subst3_done && !tail_any && !subst1_started && reads_done
                              && (!need_any || prev_complete) && !subst_busy);
   assign subst_start_line = !subst3_started || redo_start;
@@ -1033,7 +1037,7 @@ module apred_loader
   // drops a job that reads an open entry and runs it again once
   // tc_final is set, and holds a job until its template samples are in
   // the array.
-  assign tc_start = (subst3_done || (subst_done && !subst1_started && !redo_started)) && !tc_started && reads_done
+  assign tc_start = (subst3_done || (subst_done && !subst1_started)) && !tc_started && reads_done
                  && rank_free && tc_free && (tc_final || early);
   assign copy     = subst1_done && released && copy_free;
 
@@ -1044,7 +1048,7 @@ module apred_loader
       subst1_started <= 1'b0;
       subst1_done    <= 1'b0;
       subst_busy     <= 1'b0;
-      redo_started   <= 1'b0;
+      final_started  <= 1'b0;
       tc_started     <= 1'b0;
       released       <= 1'b0;
     end else if (state != LOAD) begin
@@ -1053,17 +1057,18 @@ module apred_loader
       subst1_started <= 1'b0;
       subst1_done    <= 1'b0;
       subst_busy     <= 1'b0;
-      redo_started   <= 1'b0;
+      final_started  <= 1'b0;
       tc_started     <= 1'b0;
       released       <= 1'b0;
     end else begin
+      if (final_run) begin
+        final_started <= 1'b1;
+      end
       if (subst_start) begin
         subst_busy <= 1'b1;
         if (!subst3_started) begin
           subst3_started <= 1'b1;
-        end else if (redo_start) begin
-          redo_started <= 1'b1;
-        end else begin
+        end else if (!redo_start) begin
           subst1_started <= 1'b1;
         end
       end
