@@ -71,7 +71,7 @@ sign-off command's slack check passed on the result. R19a and R19b are
 the clock skew trials on R15's RTL, which were not landed. R22 gives the
 ECO stage with the top's bus on its last trial, and R23 is ``make
 signoff`` from a clean checkout. R04 (the throughput at
-4, 8 and 12 lanes), R09, R13, R16 and R21 (the attempts at the loop bound)
+4, 8 and 12 lanes), R09, R13, R16, R21 and R27 (the attempts at the loop bound)
 and R20 (the tests for the surviving mutants) are simulation runs with
 records of their own. R01 slacks are the synthesis
 estimate before any repair, and R02 ran on the loop RTL as first integrated
