@@ -298,31 +298,37 @@ Clipped add                                 1
 Total, against 28                           24
 ==========================================  ===========================
 
-As built, template prediction starts once the whole distance-3 line and
-its substitution are in the reference array and the loader's reads are
-done. It does not wait for the previous SP. Each template block that is
-captured from the previous SP becomes ready once the predictor has issued
-the segment with its last word, and the template engine holds a cycle of
-jobs until all of their blocks are ready. The loop measured in run R21 is
-given in the following table, over the 12 bench runs and the shapes run at
-four lanes. The 16x4 and 4x16 SPs of the throughput goal stay within the
-bound, and larger SPs miss it in two cases (design review, R2, listed as
-open). A large SP after a small one is taken by the loader only once the
-small SP has gone to the predictor, and its reads end after the small SP's
-last group. The distance-3 line of an SP that holds the previous SP's last
-rows, or a substitution taken from them, is complete only 3 to 5 cycles
-after that SP's last group.
+As built, the loader substitutes the distance-3 line once its reads are
+done, without waiting for the previous SP. Entries still to be captured
+from the previous SP, and unavailable groups substituted from them, are
+flagged late until their word is captured or, after the last capture, the
+line is substituted again. Each template block that is captured from the
+previous SP becomes ready once the predictor has issued the segment with
+its last word. The template engine drops a job whose window holds a late
+entry, or whose block is not ready while entries are late, and issues the
+dropped jobs in a second pass once no entry is late. It starts ahead of
+that point only when the previous SP's remaining rows take about as long
+as its issue, and otherwise waits for it.
+
+The loop measured in run R27 is given in the following table, over the 12
+bench runs and the shapes run at four lanes. The 16x4 and 4x16 SPs of the
+throughput goal stay within the bound, and larger SPs miss it in two cases
+(design review, R2, listed as open). A large SP after a small one is taken
+by the loader only once the small SP has gone to the predictor, and its
+reads end after the small SP's last group. A 4x32 SP right below a 4x16
+one has its distance-3 row in the previous SP's third row from the bottom,
+which arrives too late for an early start.
 
 =============  ======  ===========  ===========
 SP shape       Loops   Over 28      Worst
 =============  ======  ===========  ===========
 32x4           17      14           43
-16x8           19      10           37
-8x32           4       4            37
-4x32           8       8            35
-8x16           7       6            35
-16x4, 4x16     1,123   0            27
-Others         1,342   0            25
+16x8           19      4            37
+8x16           6       4            35
+4x32           9       1            33
+8x32           2       0            24
+16x4, 4x16     1,382   0            27
+Others         1,369   0            25
 =============  ======  ===========  ===========
 
 Loops are counted for SPs whose first group waited neither for residuals
@@ -342,7 +348,7 @@ transforms in both directions are limited by the transform, about 1,024
 cycles a stage for 32x32, and no target covers them.
 
 The cycles per CU that the bench's shapes run measures at four lanes
-(``make shapes_cycles``, run R21) are given in the following table. Each is the
+(``make shapes_cycles``, run R27) are given in the following table. Each is the
 mean over the CUs that follow a CU of the same kind, from one CU's last
 output beat to the next one's. Unsplit 32x32 CUs take about two stage
 times each, which suggests that the two stages do not overlap from one
@@ -356,8 +362,8 @@ CU             Split            Cycles
 32x32          horizontal       1,045
 32x8           horizontal       256
 16x16          none             153
-16x16          horizontal       144
-16x16          vertical         165
+16x16          horizontal       142
+16x16          vertical         158
 =============  ===============  ======
 
 6.3 Residual buffer
@@ -578,5 +584,5 @@ failing test. One change followed, in commit ``f2d18c0``, because the
 shapes bench run failed: on an SP right below one of the same shape, the
 loader also reads the template block of the left columns again, since the
 distance-2 column's top block is never shifted in. The loop bound of section 6.1, which the RTL misses for SPs
-larger than 64 samples, is such a reason, and run R21 changed the loader,
-the predictor and the template engine for it.
+larger than 64 samples, is such a reason, and runs R21 and R27 changed the
+loader, the predictor and the template engine for it.
