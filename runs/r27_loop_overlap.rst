@@ -197,12 +197,33 @@ ones in the engine's block sums and ranking. Commit ``2507d82`` gave
 estimate moves by tens of picoseconds and thousands of cells with small
 changes of the RTL. The size stays under the sign-off bar of 150,000.
 
+Global placement (``make global_place``, four threads) of commit
+``1d0e5e9`` confirms the loss, as given in the following table against
+the global placement of run R23, whose RTL is that before the change.
+
+==================  ==========  ==========
+Global placement    R23         R27
+==================  ==========  ==========
+Worst setup slack   -47.2 ps    -139.8 ps
+Total setup slack   -1.87 ns    -59.48 ns
+Worst hold slack    +15.9 ps    +16.1 ps
+Design area         27,814 um2  28,313 um2
+==================  ==========  ==========
+
+Of the 500 failing endpoints in R27's report, 271 are in the engine's job slots and
+ranking, 96 in the predictor and 133 in the transform's lanes, all in
+logic that did not change. R23's were mostly in the template memories. A
+scratch copy that drops no job at the window stage, and so has none of the
+new slot logic, gave 141,138 cells, -119 ps at synthesis and -114.2 ps at
+global placement, so that logic is not the cause. The cause was not
+found.
+
 5 Not checked
 =============
 
-No layout was run, so it is not known whether the miss of the synthesis
-estimate holds after placement. Until it is, the change should not go to
-the flow. Coverage, mutants, equivalence and gate-level simulation were
+No layout stage after global placement was run. The timing loss of
+section 4 is not explained, and the change should not go to the flow
+until it is. Coverage, mutants, equivalence and gate-level simulation were
 not run. The marks, the wait for dropped jobs and the second pass add
 control that the mutant draw may reach.
 

@@ -53,6 +53,7 @@ R19b   see R19    Global route        n/a       -57.9     -0.06     +10.0     8,
                   ECO in both modes             +6.7      0.00      +11.9               0          29,069
 R22    see R22    ECO with the bus    n/a       +5.4      0.00      +12.3     n/a       0          n/a
 R23    0dc3206    Global route        n/a       -90.4     -0.10     +10.0     6,019     n/a        28,900
+R27    1d0e5e9    Global placement    142,241   -139.8    -59.48    +16.1     n/a       not run    28,313
                   ECO in both modes             +5.4      0.00      +12.3               0          29,035
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
 
@@ -73,7 +74,8 @@ ECO stage with the top's bus on its last trial, and R23 is ``make
 signoff`` from a clean checkout. R04 (the throughput at
 4, 8 and 12 lanes), R09, R13, R16, R21 and R27 (the attempts at the loop bound)
 and R20 (the tests for the surviving mutants) are simulation runs with
-records of their own. R01 slacks are the synthesis
+records of their own. R27's record also gives the global placement of its
+RTL, against that of R23. R01 slacks are the synthesis
 estimate before any repair, and R02 ran on the loop RTL as first integrated
 at eight lanes, before it was committed. Each run's record gives the paths,
 the diagnosis and the fix.
