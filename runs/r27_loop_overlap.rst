@@ -210,13 +210,13 @@ Worst hold slack    +15.9 ps    +16.1 ps
 Design area         27,814 um2  28,313 um2
 ==================  ==========  ==========
 
-Of the 500 failing endpoints in R27's report, 271 are in the engine's job slots and
-ranking, 96 in the predictor and 133 in the transform's lanes, all in
-logic that did not change. R23's were mostly in the template memories. A
-scratch copy that drops no job at the window stage, and so has none of the
-new slot logic, gave 141,138 cells, -119 ps at synthesis and -114.2 ps at
-global placement, so that logic is not the cause. The cause was not
-found.
+Of the 500 failing endpoints in R27's report, 271 are in the engine's job
+slots and ranking, 96 in the predictor and 133 in the transform's lanes,
+all in logic that did not change. R23's were mostly in the template
+memories. A scratch copy that drops no job at the window stage, and so has
+none of the new slot logic, gave 141,138 cells, -119 ps at synthesis and
+-114.2 ps at global placement, so that logic is not the cause. The cause
+was not found.
 
 5 Not checked
 =============
