@@ -199,7 +199,8 @@ changes of the RTL. The size stays under the sign-off bar of 150,000.
 
 Global placement (``make global_place``, four threads) of commit
 ``1d0e5e9`` confirms the loss, as given in the following table against
-the global placement of run R23, whose RTL is that before the change.
+the global placement of run R23, whose RTL is that before the change. The
+same stage on commit ``32d4f6a`` gives R23's figures again.
 
 ==================  ==========  ==========
 Global placement    R23         R27
