@@ -214,10 +214,24 @@ Design area         27,814 um2  28,313 um2
 Of the 500 failing endpoints in R27's report, 271 are in the engine's job
 slots and ranking, 96 in the predictor and 133 in the transform's lanes,
 all in logic that did not change. R23's were mostly in the template
-memories. A scratch copy that drops no job at the window stage, and so has
-none of the new slot logic, gave 141,138 cells, -119 ps at synthesis and
--114.2 ps at global placement, so that logic is not the cause. The cause
-was not found.
+memories. Scratch copies, none of them committed, narrow it down as given
+in the following table, with the synthesized cells, the synthesis
+estimate and the worst setup slack at global placement. The loss comes with the loader's part of the
+change alone, and stays under two other seeds of synthesis, while a copy
+of the RTL before the change with one more register keeps the clock. The
+cause was not found.
+
+=============================================  ========  =========  ==========
+Scratch copy                                   Cells     Estimate   Placement
+=============================================  ========  =========  ==========
+RTL before the change                          141,043   +1 ps      -47.2 ps
+Same, with one register more in the loader     143,172   +4 ps      -51.6 ps
+Commit ``1d0e5e9``                             142,241   -98 ps     -139.8 ps
+Same, no job dropped at the window stage       141,138   -119 ps    -114.2 ps
+Loader of ``1d0e5e9``, engine from before      139,541   -138 ps    -88.5 ps
+Commit ``1d0e5e9``, synthesis seed 1           150,283   -93 ps     -135.2 ps
+Commit ``1d0e5e9``, synthesis seed 2           150,586   -61 ps     -103.8 ps
+=============================================  ========  =========  ==========
 
 5 Not checked
 =============
