@@ -217,9 +217,10 @@ all in logic that did not change. R23's were mostly in the template
 memories. Scratch copies, none of them committed, narrow it down as given
 in the following table, with the synthesized cells, the synthesis
 estimate and the worst setup slack at global placement. The loss comes with the loader's part of the
-change alone, and stays under two other seeds of synthesis, while a copy
-of the RTL before the change with one more register keeps the clock. The
-cause was not found.
+change alone, and stays under two other seeds of synthesis and without the
+early start or the wait for ``tc_final``, while a copy of the RTL before
+the change with one more register keeps the clock. The cause was not
+found.
 
 =============================================  ========  =========  ==========
 Scratch copy                                   Cells     Estimate   Placement
@@ -229,6 +230,8 @@ Same, with one register more in the loader     143,172   +4 ps      -51.6 ps
 Commit ``1d0e5e9``                             142,241   -98 ps     -139.8 ps
 Same, no job dropped at the window stage       141,138   -119 ps    -114.2 ps
 Loader of ``1d0e5e9``, engine from before      139,541   -138 ps    -88.5 ps
+Commit ``1d0e5e9``, never started early        143,195   -101 ps    -114.9 ps
+Same, start not held for ``tc_final``          151,302   -94 ps     -74.2 ps
 Commit ``1d0e5e9``, synthesis seed 1           150,283   -93 ps     -135.2 ps
 Commit ``1d0e5e9``, synthesis seed 2           150,586   -61 ps     -103.8 ps
 =============================================  ========  =========  ==========
