@@ -231,7 +231,7 @@ Commit ``1d0e5e9``                             142,241   -98 ps     -139.8 ps
 Same, no job dropped at the window stage       141,138   -119 ps    -114.2 ps
 Loader of ``1d0e5e9``, engine from before      139,541   -138 ps    -88.5 ps
 Commit ``1d0e5e9``, never started early        143,195   -101 ps    -114.9 ps
-Same, start not held for ``tc_final``          151,302   -94 ps     -74.2 ps
+Commit ``1d0e5e9``, start not held for final   151,302   -94 ps     -74.2 ps
 Commit ``1d0e5e9``, synthesis seed 1           150,283   -93 ps     -135.2 ps
 Commit ``1d0e5e9``, synthesis seed 2           150,586   -61 ps     -103.8 ps
 =============================================  ========  =========  ==========
