@@ -858,9 +858,18 @@ module apred_loader
   end
 
   // Captured words of the distance-3 line. A word is written whenever its
-  // entry is open, so the capture window need not be checked again.
-  logic [71:0] col3_capture;
-  logic [17:0] row3_capture;
+  // entry is open, so the capture window need not be checked again. The
+  // position is taken from the window stage three cycles earlier, to keep
+  // this decode off the adders' outputs, which also drive the array.
+  logic [2:0][SEGS-1:0][3:0] cap_x4;
+  logic [2:0][SEGS-1:0][5:0] cap_y;
+  logic [71:0]               col3_capture;
+  logic [17:0]               row3_capture;
+
+  always_ff @(posedge clk) begin
+    cap_x4 <= {cap_x4[1:0], window_x4};
+    cap_y  <= {cap_y[1:0], window_y};
+  end
 
   always_comb begin
     col3_capture = '0;
@@ -868,13 +877,13 @@ module apred_loader
     for (int s = 0; s < SEGS; s++) begin
       logic [7:0] entry;
       logic [6:0] group;
-      entry = {2'b00, rc_seg_y[s]} - top_y + 8'd4;
-      group = {3'b000, rc_seg_x4[s]} - left_x4;
+      entry = {2'b00, cap_y[2][s]} - top_y + 8'd4;
+      group = {3'b000, cap_x4[2][s]} - left_x4;
       if (capture_on && rc_seg_valid[s]) begin
         if ((group == 7'd0) && (entry < 8'd72)) begin
           col3_capture[entry[6:0]] = 1'b1;
         end
-        if (({2'b00, rc_seg_y[s]} == top_y - 8'sd3) && (group < 7'd18)) begin
+        if (({2'b00, cap_y[2][s]} == top_y - 8'sd3) && (group < 7'd18)) begin
           row3_capture[group[4:0]] = 1'b1;
         end
       end
@@ -898,8 +907,13 @@ module apred_loader
   logic        final_run;
   logic        redo_start;
 
-  assign open_any = (|col3_open) || (|row3_open);
-  assign tail_any = (|col3_tail) || (|row3_tail);
+  // Both are registered from the next state, so that the substitution's
+  // line select, which fans out over the whole array, starts from flops
+  logic open_none_next;
+  logic tail_none_next;
+
+  assign open_none_next = !(|col3_open_next) && !(|row3_open_next);
+  assign tail_none_next = !(|col3_tail_next) && !(|row3_tail_next);
 
   always_comb begin
     col3_open_next = col3_open & ~col3_capture;
@@ -935,6 +949,8 @@ module apred_loader
       row3_tail        <= '0;
       prep_col_capture <= '0;
       prep_row_capture <= '0;
+      open_any         <= 1'b0;
+      tail_any         <= 1'b0;
       tc_final         <= 1'b0;
     end else begin
       col3_open        <= col3_open_next;
@@ -943,8 +959,9 @@ module apred_loader
       row3_tail        <= row3_tail_next;
       prep_col_capture <= col3_capture;
       prep_row_capture <= row3_capture;
-      tc_final         <= (state == LOAD) && !setup && !(|col3_open_next) && !(|row3_open_next)
-                       && !(|col3_tail_next) && !(|row3_tail_next);
+      open_any         <= !open_none_next;
+      tail_any         <= !tail_none_next;
+      tc_final         <= (state == LOAD) && !setup && open_none_next && tail_none_next;
     end
   end
 
@@ -1177,6 +1194,12 @@ module apred_loader
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (flight_valid[2] & capture_slots) == 4'd0);
+
+  // A captured word's position matches its window stage three cycles before
+  for (genvar s = 0; s < SEGS; s++) begin : g_cap
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(capture_on && rc_seg_valid[s]) || ((cap_x4[2][s] == rc_seg_x4[s]) && (cap_y[2][s] == rc_seg_y[s])));
+  end
 
   // A captured template word is in the array before the difference stage
   // of any job issued on its block's ready bit, four cycles after issue
