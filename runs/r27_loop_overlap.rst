@@ -13,8 +13,8 @@ R27 Template jobs ahead of the distance-3 line
 The sub-partition loop misses its 28-cycle bound on SPs larger than 64
 samples (specification, section 6.1, and design review, R2). This attempt
 changed the loader and the template cost engine on the RTL of commit
-``32d4f6a``, which is that of run R21, in commits ``2507d82`` and
-``1d0e5e9``. It was measured as R21 was, on the 12 bench runs and the
+``32d4f6a``, which is that of run R21, in commits ``2507d82``, ``1d0e5e9``
+and ``da16a73``. It was measured as R21 was, on the 12 bench runs and the
 shapes run at four lanes, with the loop assertion turned into a print in a
 scratch copy that also logged the loader's and the engine's events. The
 committed RTL keeps the assertion, and it was checked with the sign-off
@@ -68,9 +68,11 @@ issues every job once.
 Two assertions were added to the engine. One fires when a job of the
 second pass reads a late entry. The other fires when an entry of the
 distance-3 line that was not flagged late in one cycle changes in the
-next while the engine runs. Three broken copies were run on the random
-seed 1, edges and shapes runs of commit ``1d0e5e9``, as given in the
-following table.
+next while the engine runs. A third, in the loader, fires when the
+position that clears a flag, taken from the predictor's window stage,
+differs from the captured word's. Four broken copies were run on the
+random seed 1, edges and shapes runs of commit ``da16a73``, as given in
+the following table.
 
 ==========================================  =======================================
 Broken copy                                 Result
@@ -84,6 +86,8 @@ flags given to the engine                   598 failures in the shapes run, whos
 Substituted groups never flagged, so the    No assertion fires; random seed 1 fails
 line is not substituted again               on sample beat 48, edges on beat 192,
                                             2,010 differing beats in the shapes run
+Flag position taken two cycles after the    Position assertion fires in all three
+window stage, one cycle early               runs, 484 times in the shapes run
 ==========================================  =======================================
 
 The third copy shows that a substituted group that the loader fails to
@@ -97,7 +101,11 @@ previous SP's masks made after PREP, keeps a word captured in PREP for one
 cycle, and decodes a captured word's entry from one subtraction. Commit
 ``1d0e5e9`` then lets the first substitution clear the flags when no entry
 is open by then, which gave back the three cycles that a second
-substitution had added to a large SP whose reads end late.
+substitution had added to a large SP whose reads end late. Commit
+``da16a73`` registers the ORs of the open and substituted flags, which
+chose the substitution's line and so fanned out over the whole array, and
+takes the position that clears a flag from the window stage, off the
+adders' outputs. It changes no cycle.
 
 4 Results
 =========
@@ -141,10 +149,10 @@ from the bottom, which arrives too late for an early start, so the engine
 waits for ``tc_final`` and takes its 18 issue cycles.
 
 The sign-off command's bench check (``signoff run signoff/ipred.toml
---only design,bench``) on commit ``1d0e5e9`` with the pending rows of the
-malformed and reset_both runs removed gave::
+--only design,bench``) on commit ``da16a73``, with the pending rows of the
+malformed and reset_both runs removed, gave::
 
-    OPEN  bench        13 of 16 items passed, 61 s
+    OPEN  bench        13 of 16 items passed, 58 s
     figures: bench_lanes=4 bench_isp_unit_cycles=146 bench_cycles=7090 bench_vertical_unit_cycles=162
 
 Random seeds 1 and 2 and edges still stop on the loop assertion, under
@@ -172,55 +180,52 @@ At 12 lanes random seed 2 has one SP more over the bound than before,
 and no fewer in total. The start rule was reasoned at four lanes and not
 checked at the others.
 
-Synthesis (``make synth``, four threads) of commit ``1d0e5e9`` gave the
+Synthesis (``make synth``, four threads) of commit ``da16a73`` gave the
 cells in the following table, against the RTL before the change. The RTL before the change gives
 the same figures as in R21, twice.
 
 ===============  ==========  ==========
 Unit             Before      R27
 ===============  ==========  ==========
-``u_tce``        39,467      40,822
-``u_apred``      46,252      47,207
-``u_itx``        43,625      42,471
-``u_seq``        7,679       7,700
-``u_recon``      3,972       4,004
-Block            141,043     142,241
-Registers        24,490      25,065
-Slack estimate   +1 ps       -98 ps
+``u_tce``        39,467      42,305
+``u_apred``      46,252      48,075
+``u_itx``        43,625      42,708
+``u_seq``        7,679       7,663
+``u_recon``      3,972       3,977
+Block            141,043     144,771
+Registers        24,490      25,097
+Slack estimate   +1 ps       -1 ps
 ===============  ==========  ==========
 
-The synthesis estimate misses the clock by 98 ps. Its latest path runs in
-the transform's vertical lanes, whose RTL did not change, and the next
-ones in the engine's block sums and ranking. Commit ``2507d82`` gave
-149,119 cells and -130 ps, and earlier steps of the change from 139,260 to
-152,471 cells and from -57 to -425 ps, so the
-estimate moves by tens of picoseconds and thousands of cells with small
-changes of the RTL. The size stays under the sign-off bar of 150,000.
+Commits ``2507d82`` and ``1d0e5e9`` had given 149,119 and 142,241 cells
+with estimates of -130 and -98 ps, with the latest paths in the engine's
+block sums and the transform's lanes, which did not change. The estimate
+moves by thousands of cells with small changes of the RTL, and the size
+stays under the sign-off bar of 150,000.
 
-Global placement (``make global_place``, four threads) of commit
-``1d0e5e9`` confirms the loss, as given in the following table against
-the global placement of run R23, whose RTL is that before the change. The
+Global placement (``make global_place``, four threads) is given in the
+following table against run R23, whose RTL is that before the change. The
 same stage on commit ``32d4f6a`` gives R23's figures again.
 
-==================  ==========  ==========
-Global placement    R23         R27
-==================  ==========  ==========
-Worst setup slack   -47.2 ps    -139.8 ps
-Total setup slack   -1.87 ns    -59.48 ns
-Worst hold slack    +15.9 ps    +16.1 ps
-Design area         27,814 um2  28,313 um2
-==================  ==========  ==========
+==================  ============  ============  ============
+Global placement    R23           ``1d0e5e9``   ``da16a73``
+==================  ============  ============  ============
+Worst setup slack   -47.2 ps      -139.8 ps     -89.8 ps
+Total setup slack   -1.87 ns      -59.48 ns     -12.91 ns
+Worst hold slack    +15.9 ps      +16.1 ps      +15.9 ps
+Design area         27,814 um2    28,313 um2    28,449 um2
+==================  ============  ============  ============
 
-Of the 500 failing endpoints in R27's report, 271 are in the engine's job
-slots and ranking, 96 in the predictor and 133 in the transform's lanes,
-all in logic that did not change. R23's were mostly in the template
-memories. Scratch copies, none of them committed, narrow it down as given
-in the following table, with the synthesized cells, the synthesis
-estimate and the worst setup slack at global placement. The loss comes with the loader's part of the
-change alone, and stays under two other seeds of synthesis and without the
-early start or the wait for ``tc_final``, while a copy of the RTL before
-the change with one more register keeps the clock. The cause was not
-found.
+On ``1d0e5e9`` the 500 failing endpoints of the report lay in the engine's
+job slots and ranking (271), the predictor (96) and the transform's lanes
+(133), all in logic that did not change, and R23's mostly in the template
+memories. Scratch copies, none of them committed, narrowed the loss down
+as given in the following table, with the synthesized cells, the
+synthesis estimate and the worst setup slack at global placement. It came
+with the loader's part of the change alone, stayed under two other seeds
+of synthesis and without the early start, and went when the open entries
+were never set. That led to ``da16a73``, which recovers the estimate and
+half of the loss at placement. The rest was not traced.
 
 =============================================  ========  =========  ==========
 Scratch copy                                   Cells     Estimate   Placement
@@ -234,14 +239,16 @@ Commit ``1d0e5e9``, never started early        143,195   -101 ps    -114.9 ps
 Commit ``1d0e5e9``, start not held for final   151,302   -94 ps     -74.2 ps
 Commit ``1d0e5e9``, synthesis seed 1           150,283   -93 ps     -135.2 ps
 Commit ``1d0e5e9``, synthesis seed 2           150,586   -61 ps     -103.8 ps
+Commit ``1d0e5e9``, no entry ever open         149,497   +1 ps      -38.7 ps
+Commit ``da16a73``                             144,771   -1 ps      -89.8 ps
 =============================================  ========  =========  ==========
 
 5 Not checked
 =============
 
-No layout stage after global placement was run. The timing loss of
-section 4 is not explained, and the change should not go to the flow
-until it is. Coverage, mutants, equivalence and gate-level simulation were
+No layout stage after global placement was run. The loss of 42.6 ps of
+worst setup slack at global placement on ``da16a73`` is not explained,
+and the change should not go to the flow until it is. Coverage, mutants, equivalence and gate-level simulation were
 not run. The marks, the wait for dropped jobs and the second pass add
 control that the mutant draw may reach.
 

@@ -54,6 +54,7 @@ R19b   see R19    Global route        n/a       -57.9     -0.06     +10.0     8,
 R22    see R22    ECO with the bus    n/a       +5.4      0.00      +12.3     n/a       0          n/a
 R23    0dc3206    Global route        n/a       -90.4     -0.10     +10.0     6,019     n/a        28,900
 R27    1d0e5e9    Global placement    142,241   -139.8    -59.48    +16.1     n/a       not run    28,313
+       da16a73    Global placement    144,771   -89.8     -12.91    +15.9     n/a       not run    28,449
                   ECO in both modes             +5.4      0.00      +12.3               0          29,035
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
 
