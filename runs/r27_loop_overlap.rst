@@ -51,11 +51,10 @@ whether any entry that it can read is late. The reach of each mode and
 block therefore needs no table of its own. A job with a late entry in its
 seven-entry window is dropped at the window stage and marked. A job whose
 template block is not ready while entries are still late is dropped and
-marked at issue, where R21 held it. Once the
-window stage is clear, a second pass issues the marked jobs between the
-first and the last marked block, mode by mode, with every line built again
-after ``tc_final``. A job of the second pass still waits for its template
-block, as in R21.
+marked at issue, where R21 held it. Once the window stage is clear, a
+second pass issues the marked jobs between the first and the last marked
+block, mode by mode, with every line built again after ``tc_final``. A job
+of the second pass still waits for its template block, as in R21.
 
 The engine starts ahead of ``tc_final`` only when the previous SP's rows
 up to its last late entry take about as long to arrive as the engine's
