@@ -456,18 +456,20 @@ sim_checks: $(BUILD)/global_place.odb
 # sign-off's draw, or proves an environment fact that such a comparison
 # assumes. The proof task must pass and the fault task, which drops the
 # assumption or checks a false claim, must fail with a trace. A timeout or
-# an undecided proof fails the target.
+# an undecided proof fails the target. The draw numbers its mutants afresh
+# when the RTL changes, and the m105 harnesses keep the number that mutant
+# 104 had in the draw on the RTL before R27.
 FORMAL_BUILD  := build/formal
 MUTANT_COPIES := $(FORMAL_BUILD)/mutants/apred_array_m5.sv $(FORMAL_BUILD)/mutants/apred_loader_m94.sv \
-                 $(FORMAL_BUILD)/mutants/seq_bank_rd_m105.sv
+                 $(FORMAL_BUILD)/mutants/seq_bank_rd_m104.sv
 MUTANT_PROOFS := m105_bank_rd m105_requests m94_parser m94_first_desc m94_loader m5_project
 
 $(FORMAL_BUILD)/mutants/apred_array_m5.sv: rtl/apred_array.sv tests/formal/mutate.tcl
 	tclsh tests/formal/mutate.tcl 5 $(@D)
 $(FORMAL_BUILD)/mutants/apred_loader_m94.sv: rtl/apred_loader.sv tests/formal/mutate.tcl
 	tclsh tests/formal/mutate.tcl 94 $(@D)
-$(FORMAL_BUILD)/mutants/seq_bank_rd_m105.sv: rtl/seq_bank_rd.sv tests/formal/mutate.tcl
-	tclsh tests/formal/mutate.tcl 105 $(@D)
+$(FORMAL_BUILD)/mutants/seq_bank_rd_m104.sv: rtl/seq_bank_rd.sv tests/formal/mutate.tcl
+	tclsh tests/formal/mutate.tcl 104 $(@D)
 
 mutant_proofs: $(MUTANT_COPIES)
 	@failed=0; \

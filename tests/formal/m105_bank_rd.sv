@@ -1,6 +1,6 @@
 // ============================================================================
 // m105_bank_rd.sv
-// Bank read port against mutant 105, first request apart
+// Bank read port against mutant 104, first request apart
 // ============================================================================
 
 module m105_bank_rd (
@@ -71,7 +71,7 @@ module m105_bank_rd (
     .busy           (original.busy)
   );
 
-  seq_bank_rd_m105 #(
+  seq_bank_rd_m104 #(
     .META (15)
   ) u_mutant (
     .clk            (clk),

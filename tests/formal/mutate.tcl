@@ -20,15 +20,15 @@ set mutants {
   }
   94 {
     rtl/apred_loader.sv apred_loader {
-      216
+      222
       {      if (accept) begin}
       "      have_sp <= 1'b1;\n      if (accept) begin"
-      220
+      226
       {        have_sp        <= 1'b1;}
       {}
     }
   }
-  105 {
+  104 {
     rtl/seq_bank_rd.sv seq_bank_rd {
       74
       {      prefer_wb   <= 1'b0;}
