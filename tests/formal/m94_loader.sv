@@ -32,6 +32,7 @@ module m94_loader
   input  logic                       copy_free,
   input  logic                       rank_free,
   input  logic                       subst_done,
+  input  logic                       subst_row_write,
   input  logic                       issued_any,
   input  logic [1:0]                 issued_tag,
   input  logic [3:0]                 issued_x4,
@@ -68,6 +69,9 @@ module m94_loader
     logic                  tc_start;
     logic [7:0]            tc_above_ready;
     logic [7:0]            tc_left_ready;
+    logic [68:0]           tc_row_late;
+    logic [68:0]           tc_col_late;
+    logic                  tc_final;
   } ports_t;
 
   ports_t original;
@@ -86,6 +90,19 @@ module m94_loader
   end
 
   assign reset = rst || !started;
+
+  // The capture position stages have no reset and start from free values,
+  // independently in each copy. Three cycles shift them out.
+  logic [1:0] shifts = 2'd0;
+  logic       filled;
+
+  always_ff @(posedge clk) begin
+    if (shifts != 2'd3) begin
+      shifts <= shifts + 2'd1;
+    end
+  end
+
+  assign filled = (shifts == 2'd3);
 
   // The first descriptor that the loader accepts after a reset opens a
   // unit. The sequencer's side of this is proved by m94_first_desc. The
@@ -167,6 +184,7 @@ module m94_loader
     .subst_start      (original.subst_start),
     .subst_start_line (original.subst_start_line),
     .subst_done       (subst_done),
+    .subst_row_write  (subst_row_write),
     .issued_any       (issued_any),
     .issued_tag       (issued_tag),
     .issued_x4        (issued_x4),
@@ -175,7 +193,10 @@ module m94_loader
     .tc_busy          (tc_busy),
     .tc_start         (original.tc_start),
     .tc_above_ready   (original.tc_above_ready),
-    .tc_left_ready    (original.tc_left_ready)
+    .tc_left_ready    (original.tc_left_ready),
+    .tc_row_late      (original.tc_row_late),
+    .tc_col_late      (original.tc_col_late),
+    .tc_final         (original.tc_final)
   );
 
   apred_loader_m94 #(
@@ -230,6 +251,7 @@ module m94_loader
     .subst_start      (mutant.subst_start),
     .subst_start_line (mutant.subst_start_line),
     .subst_done       (subst_done),
+    .subst_row_write  (subst_row_write),
     .issued_any       (issued_any),
     .issued_tag       (issued_tag),
     .issued_x4        (issued_x4),
@@ -238,7 +260,10 @@ module m94_loader
     .tc_busy          (tc_busy),
     .tc_start         (mutant.tc_start),
     .tc_above_ready   (mutant.tc_above_ready),
-    .tc_left_ready    (mutant.tc_left_ready)
+    .tc_left_ready    (mutant.tc_left_ready),
+    .tc_row_late      (mutant.tc_row_late),
+    .tc_col_late      (mutant.tc_col_late),
+    .tc_final         (mutant.tc_final)
   );
 
   // ==========================================================================
@@ -260,6 +285,7 @@ module m94_loader
                    && (u_original.prev_y4 == u_mutant.prev_y4)
                    && (u_original.prev_width4 == u_mutant.prev_width4)
                    && (u_original.prev_height4 == u_mutant.prev_height4)
+                   && (u_original.prev_log2w == u_mutant.prev_log2w)
                    && (u_original.prev_tag == u_mutant.prev_tag)
                    && (u_original.prev_same_unit == u_mutant.prev_same_unit)
                    && (u_original.capture_mode == u_mutant.capture_mode)
@@ -290,7 +316,23 @@ module m94_loader
                    && (u_original.flight_early == u_mutant.flight_early)
                    && (u_original.outstanding == u_mutant.outstanding)
                    && (u_original.outstanding_early == u_mutant.outstanding_early)
-                   && (u_original.prev_rows_done == u_mutant.prev_rows_done)
+                   && (u_original.prev_col_q == u_mutant.prev_col_q)
+                   && (u_original.prev_row_q == u_mutant.prev_row_q)
+                   && (u_original.setup == u_mutant.setup)
+                   && (!filled || (u_original.cap_x4 == u_mutant.cap_x4))
+                   && (!filled || (u_original.cap_y == u_mutant.cap_y))
+                   && (u_original.col3_open == u_mutant.col3_open)
+                   && (u_original.row3_open == u_mutant.row3_open)
+                   && (u_original.col3_tail == u_mutant.col3_tail)
+                   && (u_original.row3_tail == u_mutant.row3_tail)
+                   && (u_original.prep_col_capture == u_mutant.prep_col_capture)
+                   && (u_original.prep_row_capture == u_mutant.prep_row_capture)
+                   && (u_original.open_any == u_mutant.open_any)
+                   && (u_original.tail_any == u_mutant.tail_any)
+                   && (u_original.col_last_row == u_mutant.col_last_row)
+                   && (u_original.wait_rows == u_mutant.wait_rows)
+                   && (u_original.early == u_mutant.early)
+                   && (u_original.final_started == u_mutant.final_started)
                    && (u_original.subst3_started == u_mutant.subst3_started)
                    && (u_original.subst3_done == u_mutant.subst3_done)
                    && (u_original.subst1_started == u_mutant.subst1_started)
