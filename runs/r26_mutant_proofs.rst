@@ -168,3 +168,99 @@ each proof confirms. The bank-read and done facts of specification,
 section 5, are assumed for mutant 105 and not proved on reconstruction or
 the loop. Mutant 5's later-substitution path and mutant 109's timing
 change are open, as given in section 3.
+
+6 Proofs on the RTL of R27
+==========================
+
+R27 changed the loader and the template engine (commit ``da16a73``). A
+mutants run of the sign-off command on that RTL caught 29 of 30 mutants
+over all modules and 17 of 20 in control logic, and left the same four
+survivors. The draw numbers its mutants afresh when the RTL changes, so
+two of them have new numbers. The harness names keep the numbers of this
+run, and ``tests/formal/mutate.tcl`` now keys each copy by its R27 number.
+The numbers are given in the following table.
+
+=============  =============  ==========================  =========================
+Number, R26    Number, R27    Place on the R27 RTL        Harnesses
+=============  =============  ==========================  =========================
+5              5              ``apred_array.sv``, 100     ``m5_project``
+94             94             ``apred_loader.sv``, 222    ``m94_parser``,
+                                                          ``m94_first_desc``,
+                                                          ``m94_loader``
+105            104            ``seq_bank_rd.sv``, 70      ``m105_bank_rd``,
+                                                          ``m105_requests``
+109            107            ``apred_loader.sv``, 389    none
+=============  =============  ==========================  =========================
+
+The edit of mutant 94 moved from lines 216 and 220 to 222 and 226. The
+loader harness takes the new input ``subst_row_write``, compares the new
+outputs ``tc_row_late``, ``tc_col_late`` and ``tc_final``, and ties the
+registers that R27 added in both copies in place of ``prev_rows_done``,
+which R27 removed. The capture position stages ``cap_x4`` and ``cap_y``
+have no reset, so each copy starts them from its own free values. They
+are compared from the fourth cycle on, when three shifts have filled both
+from the same inputs. Until then ``capture_on`` is low in both copies,
+because the first SP after a reset leaves IDLE in the third cycle at the
+earliest, and it opens a unit, which clears ``capture_mode``.
+
+The assumptions were checked again against the new loader. The
+comparison still rests on one fact, that the first descriptor accepted
+after a reset opens a unit. R27 changed no module of the sequencer and no
+wire between the scheduler and the loader's descriptor port, so
+``m94_parser`` and ``m94_first_desc`` prove it as before, and both were
+run again. The new input ``subst_row_write`` comes from the array, and the
+engine's ``tc_free`` and ``tc_busy`` were inputs before. Each is a free
+input shared by both copies, which can only add behaviour, so no new
+assumption is needed. The late flags and ``tc_final`` are outputs and are
+compared in every cycle. R27 added no reader of ``have_sp``, whose three
+uses are still guarded by the descriptor's ``unit_first``. The context
+block's ports did not change, so the shared free values still stand for
+it.
+
+The projection of the template engine and the length it takes from the
+SP shape did not change, so ``m5_project`` still covers the engine's
+reads. R27 projects the late flags through a second copy of the same
+module with the same length, which therefore skips R[59] to R[62] as well.
+R27 also substitutes the distance-3 line a second time after the last
+capture. That is one more substitution in which mutant 5 acts, so the open
+path of section 3 has one more occasion, and mutant 5 stays a survivor.
+The issue logic that mutant 107 changes is the same as in this run, and
+that mutant stays a survivor for the reason given in section 3. It was not
+examined again.
+
+The results of ``make mutant_proofs`` on the R27 RTL, commit ``a70a5a4``,
+are given in the following table, with the times of the proof tasks. The
+whole target took 14 minutes 47 seconds.
+
+===================  ========  ==========  ======  ======  =====
+Harness              Mutant    Time s,     Time s  Proof   Fault
+                     (R27)     R26 RTL
+===================  ========  ==========  ======  ======  =====
+``m105_bank_rd``     104       9           7       PASS    FAIL
+``m105_requests``    104       1           1       PASS    FAIL
+``m94_parser``       94        4           3       PASS    FAIL
+``m94_first_desc``   94        10          7       PASS    FAIL
+``m94_loader``       94        521         805     PASS    FAIL
+``m5_project``       5 (part)  5           7       PASS    FAIL
+===================  ========  ==========  ======  ======  =====
+
+The target's summary lines were:
+
+.. code-block:: text
+
+   mutant_proofs: m105_bank_rd proved in 7 s, fault task failed as it must
+   mutant_proofs: m94_loader proved in 805 s, fault task failed as it must
+   mutant_proofs: m5_project proved in 7 s, fault task failed as it must
+   mutant_proofs: PASS
+
+The loader proof took 805 s against 521 s, with the registers that R27
+added to tie. Its fault task, which drops the rule on the first
+descriptor, fails at step 2. Mutants 94 and 104 are therefore proved to
+change no output on the R27 RTL. Mutant 5 is proved only in part and
+mutant 107 is open, so the figures of section 4 hold for the R27 draw
+with 104 in place of 105 and 107 in place of 109.
+
+Section 5 applies here too. In addition, the mutant copies were not
+compared with the R27 draw's mutated netlist, and the sign-off run that
+drew the R27 mutants had its bench check open, with random seeds 1 and 2
+and edges stopping on the loop assertion as R27 records.
