@@ -60,6 +60,12 @@ R24b   f9e819b    Global route        n/a       +27.2     0.00      +10.0     5,
                   ECO in both modes             +17.3     0.00      +12.0               0          29,629
 R25    3014f28    Global route        n/a       +9.0      0.00      +10.0     1,303     n/a        28,655
                   ECO in both modes             +16.3     0.00      +11.9               0          28,726
+R27    1d0e5e9    Global placement    142,241   -139.8    -59.48    +16.1     n/a       not run    28,313
+       da16a73    Global placement    144,771   -89.8     -12.91    +15.9     n/a       not run    28,449
+       7a18fe6    Global route        n/a       +13.1     0.00      +10.0     4,363     n/a        29,602
+                  ECO in both modes             +7.6      0.00      +11.8               0          29,653
+R28    61a1e67    Global route        n/a       +16.1     0.00      +10.0     1,347     n/a        29,107
+                  ECO in both modes             +12.0     0.00      +12.1               0          29,190
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
 
 R05 gives the cells that each stage added to R03's placement. R06 is the
@@ -80,8 +86,11 @@ signoff`` from a clean checkout. R24a and R24b are the clock skew runs
 on R23's placement, R24a with R19's changes as they were and R24b with the
 balance on the sign-off's extraction. R25 places the logic afresh around
 the fixed slices, which cut the overflow with the first seed, and was run
-to GDS with that seed. R04 (the throughput at
-4, 8 and 12 lanes), R09, R13, R16 and R21 (the attempts at the loop bound)
+to GDS with that seed. R27's record gives the global placement of its
+RTL and a trial of that RTL to GDS on branch ``loop6``, which was not
+landed. R28 is ``make signoff`` from a clean checkout with the changes of
+R24b and R25 together. R04 (the throughput at
+4, 8 and 12 lanes), R09, R13, R16, R21 and R27 (the attempts at the loop bound)
 and R20 (the tests for the surviving mutants) are simulation runs with
 records of their own, and R26 (the proofs for the surviving mutants) is a
 formal run with its own record. R01 slacks are the synthesis
