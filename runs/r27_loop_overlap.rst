@@ -261,3 +261,52 @@ flagged too. Each of these costs cycles, not data.
 The first group of R21 was not attempted. R21 estimated a second array of
 about 3,500 registers for it. Its SPs take the loops that they took
 before.
+
+6 Layout trial
+==============
+
+The RTL of ``da16a73`` was then merged onto the flow of run R28 (the
+clock balance of R24 and the slice-stage placement of R25) on branch
+``loop6``, commit ``7a18fe6``, and taken to GDS with ``make gds
+THREADS=4``. The sign-off command's design, bench and mutants checks ran
+on it (``--only design,bench,mutants``). Its figures, in the router's
+timing, are given in the following table against R28 on the RTL before the
+change.
+
+==================================  ============  ============
+Figure                              R28           R27 trial
+==================================  ============  ============
+Overflow at global route            1,347         4,363
+Setup / hold after global route     +16.1 / +10.0 +13.1 / +10.0
+Setup / hold after the ECO stages   +12.0 / +12.1 +7.6 / +11.8
+Bus stage, setup with the bus       -84.2, +2.5   -65.9, -39.3
+before its first and second round
+Clock balance, spread at SS         46.3 to 36.8  29.9 to 23.0
+Clock balance, spread at FF         44.4 to 35.9  26.7 to 25.2
+SLVT share                          24.7%         24.3%
+Bench check                         11 of 16      13 of 16
+Mutants check                       n/a           29 of 30, 17 of 20
+==================================  ============  ============
+
+The placement loss of section 4 did not survive the slice stage's fresh
+placement, and setup is met after the ECO stages with the tracks open.
+With the bus drawn in, the bus stage still read -39.3 ps before its second
+and last round, so the design may miss the filled-track check. The
+mutants check drew its mutants afresh on the new RTL, and its survivors
+are the same four mutants as before under new numbers (5, 94, 104 and
+107). ``make mutant_proofs`` was carried over to the new RTL on the same
+branch (commits ``0ad2283`` and ``a70a5a4``) and passes there.
+
+The continuous-integration run (``.ci/run`` on a clone of ``7a18fe6``)
+failed one step of ten, the floorplan check, because the synthesized
+netlist of the change fills 55.11% of the outline that was fixed at RTL
+freeze, against 54% within 0.5 points::
+
+   die 275.778 x 172.260 um, aspect 1.6009, start utilization 0.5511
+   FAIL outline
+     start utilization 0.5511, not 0.54
+
+The change therefore stays on branch ``loop6`` and is not landed. Either
+the outline is sized again for the larger netlist, or the change is made
+smaller. Neither the sign-off command's timing, clocks, DRC and other
+layout checks nor the project's own checks ran on the trial.
