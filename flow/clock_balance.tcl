@@ -404,7 +404,9 @@ proc balance_leaf_drivers {} {
 # One cell at a time, one or two sizes, among the cells on the way to the
 # leaves with the most excess. A shared cell moves its whole branch, and
 # the next pass over the leaf drivers puts back the leaves that it
-# overshoots.
+# overshoots. Clock gates are sized too, because synthesis leaves each at
+# the smallest drive, and a gated branch that is late behind a buffer of
+# the largest size can gain only at its gate.
 proc balance_branches {} {
   set moves 0
   lassign [balance_excess] total worst
@@ -420,22 +422,26 @@ proc balance_branches {} {
         }
         dict set tried $name,$way 1
         set from  [get_property [sta::find_instance $name] ref_name]
-        set index [lsearch -exact $::balance_buffers $from]
+        set sizes $::balance_buffers
+        if {[string match ICG* $from]} {
+          set sizes $::balance_gates
+        }
+        set index [lsearch -exact $sizes $from]
         if {$index < 0} {
           continue
         }
         foreach steps {1 2} {
           set to_index [expr {$index + $way * $steps}]
-          if {$to_index < 0 || $to_index >= [llength $::balance_buffers]} {
+          if {$to_index < 0 || $to_index >= [llength $sizes]} {
             continue
           }
-          balance_resize $name [lindex $::balance_buffers $to_index]
+          balance_resize $name [lindex $sizes $to_index]
           set slews_hold [expr {$way > 0 || [balance_slews_hold $name]}]
           set trial [lindex [balance_excess] 0]
           balance_resize $name $from
           if {$slews_hold && $trial < $best_total - 0.1} {
             set best_total $trial
-            set best [list $name [lindex $::balance_buffers $to_index]]
+            set best [list $name [lindex $sizes $to_index]]
           }
         }
       }

@@ -46,6 +46,9 @@ set balance_buffers {
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx24_ASAP7_75t_L
 }
+set balance_gates {
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
 set balance_passes     3
 set balance_rounds     30         ;# cell moves a pass
 set balance_candidates 6          ;# leaves whose ways are tried in a round
