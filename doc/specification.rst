@@ -579,12 +579,17 @@ not exceed 4 (28 + 64 / LANES). The sign-off configuration is
 SDC clocks are named ``clk`` and ``pclk``. The block is flat, so the
 sign-off's timing is its flat timing.
 
-The RTL was frozen at the RTL of commit ``3d96adf``, and with it the
+The RTL was first frozen at the RTL of commit ``3d96adf``, and with it the
 outline, 275.778 x 172.260 um (1.6009:1 at 54.02% starting utilization).
 A later change to the RTL needs a reason from a report, a review or a
 failing test. One change followed, in commit ``f2d18c0``, because the
 shapes bench run failed: on an SP right below one of the same shape, the
 loader also reads the template block of the left columns again, since the
-distance-2 column's top block is never shifted in. The loop bound of section 6.1, which the RTL misses for SPs
-larger than 64 samples, is such a reason, and runs R21 and R27 changed the
-loader, the predictor and the template engine for it.
+distance-2 column's top block is never shifted in. The loop bound of
+section 6.1, which the RTL misses for SPs larger than 64 samples, is such a
+reason, and runs R21 and R27 changed the loader, the predictor and the
+template engine for it. R27's netlist has 2.8% more cell area and filled
+55.11% of the first outline, so the freeze was declared again at R27's RTL
+(commit ``da16a73``) and the outline derived again by the same rule, 1.6:1
+at 54% starting utilization: 278.640 x 174.150 um, with a core of
+276.480 x 171.990 um (1.6000:1 at 53.94%).
