@@ -23,6 +23,17 @@ foreach cell [get_cells $padded_cells] {
 }
 set_placement_padding -instances $padded -left $padding_sites -right $padding_sites
 
+# The predictor's selection of held rows and columns is a dense field of
+# AND-OR cells with four to eight inputs each, and M2 overflowed over it at
+# global route (run R29). Those cells get the same free site.
+set padded_selection {}
+foreach cell [get_cells u_apred.*] {
+  if {[regexp {^(AO|OA)} [get_property $cell ref_name]]} {
+    lappend padded_selection $cell
+  }
+}
+set_placement_padding -instances $padded_selection -left $padding_sites -right $padding_sites
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
