@@ -86,6 +86,7 @@ set report [open $build/clock_tree/scan_chains.txt w]
 set hops_before 0
 set hops_after 0
 set moved_ends 0
+set moved_heads 0
 set chain 0
 while {[set in_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
 
@@ -143,6 +144,26 @@ while {[set in_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     incr moved_ends
   }
 
+  # The first flop takes scan_in, whose input delay is counted from clk's
+  # registers. A flop of the APB domain there met the crossing's one-period
+  # limit in functional mode with the hold buffers of shift mode on the
+  # same wire, and missed it by 10 ps (run R29), so the first clk leaf
+  # other than the last goes to the head.
+  set leaves [dict keys $groups]
+  set first_clk ""
+  foreach leaf [lrange $leaves 0 end-1] {
+    if {[clock_source [$block findNet $leaf] 1] eq "clk"} {
+      set first_clk $leaf
+      break
+    }
+  }
+  if {$first_clk ne "" && $first_clk ne [lindex $leaves 0]} {
+    set head [dict create $first_clk [dict get $groups $first_clk]]
+    dict unset groups $first_clk
+    set groups [dict merge $head $groups]
+    incr moved_heads
+  }
+
   set order {}
   dict for {leaf members} $groups {
     foreach item $members {
@@ -194,4 +215,4 @@ while {$found} {
     }
   }
 }
-puts "scan_reorder: $chain chains, $hops_before hops between leaves before and $hops_after after, $moved_ends ends moved to the clk tree, $removed repeaters removed"
+puts "scan_reorder: $chain chains, $hops_before hops between leaves before and $hops_after after, $moved_ends ends and $moved_heads heads moved to the clk tree, $removed repeaters removed"
