@@ -47,8 +47,11 @@ set thread_count  4
 # Routing layers
 # ----------------------------------------------------------------------------
 
+# Clock wires stay under M6. Every M7 wire lies beside a track of the top's
+# bus, and with the tracks filled the bus delayed clk by up to 72 ps at SS
+# where the tree ran on M6 and M7 (run R29).
 set signal_layers  M2-M7
-set clock_layers   M4-M7
+set clock_layers   M4-M5
 
 # Every third M7 track belongs to the frame-store bus of the top, counted
 # from the first track at the block origin
