@@ -206,10 +206,12 @@ $(BUILD)/eco_bus.odb: $(BUILD)/eco_bus.sum
 eco_bus: $(BUILD)/eco_bus.odb
 
 # The same repair in shift mode, for the hold of the scan paths that only
-# that mode times
+# that mode times, with the functional constraints timed beside it so that
+# no shift-mode hold cell takes a functional path's setup slack
 $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.sum
 	@echo "eco_shift into $(BUILD)/eco_shift.odb"
-	@LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/shift.sdc LAYOUT_FROM=$(BUILD)/eco_bus.odb LAYOUT_STAGE=eco_shift \
+	@LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/shift.sdc LAYOUT_FUNC_SDC=constraints/func.sdc \
+	  LAYOUT_FROM=$(BUILD)/eco_bus.odb LAYOUT_STAGE=eco_shift \
 	  LAYOUT_THREADS=$(THREADS) $(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/eco_shift.log 2>&1 \
 	  || (tail -30 $(BUILD)/eco_shift.log; exit 1)
 	@grep -h -E '^(worst slack|tns|Design area|slvt_share|route_violations|antenna_nets|eco_cells)' \

@@ -4,9 +4,27 @@
 # ============================================================================
 
 # Reads a constraint file and stops on any message it raises, such as a
-# name that matches nothing
-proc read_constraints {path} {
-  tee -quiet -variable ::constraint_messages [list read_sdc $path]
+# name that matches nothing. Read into a mode of several scenes, each query
+# of the clock's mean arrival is told that it takes the mode's first scene
+# (STA-1556), the slow one, as a single-scene read does; that note alone
+# is let pass.
+proc read_constraints {path {mode ""}} {
+  set command [list read_sdc $path]
+  if {$mode ne ""} {
+    set command [list read_sdc -mode $mode $path]
+  }
+  tee -quiet -variable ::constraint_messages $command
+  if {$mode ne ""} {
+    set kept {}
+    foreach line [split $::constraint_messages "\n"] {
+      if {[string match {*STA-1556*several scenes*take the first*} $line]} {
+        puts $line
+      } else {
+        lappend kept $line
+      }
+    }
+    set ::constraint_messages [join $kept "\n"]
+  }
   if {[string trim $::constraint_messages] ne ""} {
     puts $::constraint_messages
     error "constraints: $path is not clean"

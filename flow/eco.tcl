@@ -25,7 +25,14 @@ set stage   [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "e
 set reports $build/$stage
 file mkdir $reports
 
-define_slow_fast_scenes
+# The shift-mode round times the functional constraints beside its own
+if {[info exists ::env(LAYOUT_FUNC_SDC)]} {
+  define_mode_scenes $::env(LAYOUT_FUNC_SDC) $::env(LAYOUT_SDC)
+  set hold_scenes {fast shift_fast}
+} else {
+  define_slow_fast_scenes
+  set hold_scenes {fast}
+}
 set_extraction_rules_file $rc_rules
 
 # ----------------------------------------------------------------------------
@@ -100,8 +107,8 @@ puts "route_violations [lindex $counts end]"
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/setup_paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 500 -format end > $reports/setup_ends.txt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/hold_paths.txt
-report_checks -path_delay min -scenes fast -group_path_count 500 -format end > $reports/hold_ends.txt
+report_checks -path_delay min -scenes $hold_scenes -group_path_count 10 -format full_clock_expanded > $reports/hold_paths.txt
+report_checks -path_delay min -scenes $hold_scenes -group_path_count 500 -format end > $reports/hold_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 report_worst_slack -max
 report_worst_slack -min

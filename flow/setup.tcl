@@ -58,3 +58,25 @@ proc define_slow_fast_scenes {} {
   define_scene slow -liberty [concat $cell_libs $macro_libs]
   define_scene fast -liberty [concat $fast_cell_libs $macro_libs]
 }
+
+# The shift-mode repair times both modes at once: func in scenes slow and
+# fast, shift in shift_slow and shift_fast. A hold cell that the shift
+# constraints call for is then refused where it would take setup slack that
+# a functional path needs. Alone, shift-mode hold repair put two hold cells
+# on a path that then missed functional setup by 7.5 ps at SS (run R29).
+proc define_mode_scenes {func_sdc shift_sdc} {
+  global cell_libs fast_cell_libs macro_libs
+  foreach lib $fast_cell_libs {
+    read_liberty $lib
+  }
+  set slow [concat $cell_libs $macro_libs]
+  set fast [concat $fast_cell_libs $macro_libs]
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $slow
+  define_scene shift_fast -mode shift -liberty $fast
+  set_mode func
+  define_scene slow -mode func -liberty $slow
+  define_scene fast -mode func -liberty $fast
+  read_constraints $func_sdc func
+  read_constraints $shift_sdc shift
+}
