@@ -47,11 +47,12 @@ set thread_count  4
 # Routing layers
 # ----------------------------------------------------------------------------
 
-# Clock wires stay under M6. Every M7 wire lies beside a track of the top's
+# Clock wires stay off M7. Every M7 wire lies beside a track of the top's
 # bus, and with the tracks filled the bus delayed clk by up to 72 ps at SS
-# where the tree ran on M6 and M7 (run R29).
+# where the tree ran on M6 and M7 (run R29). M6 crosses those tracks, and
+# without it global route overflowed by 2,711 tracks instead of 1,210.
 set signal_layers  M2-M7
-set clock_layers   M4-M5
+set clock_layers   M4-M6
 
 # Every third M7 track belongs to the frame-store bus of the top, counted
 # from the first track at the block origin
