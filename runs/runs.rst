@@ -66,6 +66,12 @@ R27    1d0e5e9    Global placement    142,241   -139.8    -59.48    +16.1     n/
                   ECO in both modes             +7.6      0.00      +11.8               0          29,653
 R28    61a1e67    Global route        n/a       +16.1     0.00      +10.0     1,347     n/a        29,107
                   ECO in both modes             +12.0     0.00      +12.1               0          29,190
+R29    4ee871d    Global route        n/a       -1.5      -0.002    +10.0     4,683     n/a        29,557
+                  ECO in both modes             +5.9      0.00      +11.9               0          29,650
+       6c85fc3    Global route        n/a       +16.0     0.00      +10.0     2,044     n/a        29,966
+                  ECO in both modes             +13.5     0.00      +11.8               0          30,024
+       7f3337b    Global route        n/a       +13.3     0.00      +9.8      2,711     n/a        29,711
+                  ECO in both modes             +6.6      0.00      +11.7               0          29,802
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
 
 R05 gives the cells that each stage added to R03's placement. R06 is the
@@ -89,7 +95,9 @@ the fixed slices, which cut the overflow with the first seed, and was run
 to GDS with that seed. R27's record gives the global placement of its
 RTL and a trial of that RTL to GDS on branch ``loop6``, which was not
 landed. R28 is ``make signoff`` from a clean checkout with the changes of
-R24b and R25 together. R04 (the throughput at
+R24b and R25 together. R29 is ``make signoff`` on branch ``r29``, R27's
+RTL in an outline derived again for it, after two trials to GDS, and was
+not merged. R04 (the throughput at
 4, 8 and 12 lanes), R09, R13, R16, R21 and R27 (the attempts at the loop bound)
 and R20 (the tests for the surviving mutants) are simulation runs with
 records of their own, and R26 (the proofs for the surviving mutants) is a
