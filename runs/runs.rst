@@ -74,6 +74,8 @@ R29    4ee871d    Global route        n/a       -1.5      -0.002    +10.0     4,
                   ECO in both modes             +6.6      0.00      +11.7               0          29,802
 R30    b34331c    Global route        n/a       +13.3     0.00      +9.8      2,711     n/a        29,711
                   ECO in both modes             +6.6      0.00      +11.9               0          29,804
+R31    87c9c7d    Global route        n/a       +4.3      0.00      +10.0     1,210     n/a        29,665
+                  ECO in both modes             +6.1      0.00      +11.6               0          29,811
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
 
 R05 gives the cells that each stage added to R03's placement. R06 is the
@@ -100,7 +102,8 @@ landed. R28 is ``make signoff`` from a clean checkout with the changes of
 R24b and R25 together. R29 is ``make signoff`` on branch ``r29``, R27's
 RTL in an outline derived again for it, after two trials to GDS, and was
 not merged. R30 is ``make signoff`` from a clean checkout with the
-shift-mode ECO timed in both modes. R04 (the throughput at
+shift-mode ECO timed in both modes, and R31 is ``make signoff`` from a
+clean checkout with the clock on M4 to M6, after a trial to GDS. R04 (the throughput at
 4, 8 and 12 lanes), R09, R13, R16, R21 and R27 (the attempts at the loop bound)
 and R20 (the tests for the surviving mutants) are simulation runs with
 records of their own, and R26 (the proofs for the surviving mutants) is a
