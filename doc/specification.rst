@@ -561,8 +561,9 @@ so each coupling to the bus is taken to ground on its victim at twice its
 value at SS for setup and left out at FF for hold, as for a bus that
 switches against and with each victim, while the block's own couplings
 stay as extracted. Setup and hold must be met with the tracks filled. The
-last ECO repairs setup twice in this state, and the Liberty views are
-timed in it.
+last ECO repairs setup twice in this state, to 10 ps, and the Liberty
+views are timed in it. Hold is repaired to 15 ps with the tracks open,
+because filling them took up to 6 ps of hold at FF (run R31).
 
 12 Verification and sign-off
 ============================

@@ -55,9 +55,13 @@ foreach vt {L SL} {
 # ----------------------------------------------------------------------------
 
 # The sign-off extracts and times each corner on its own, so the last
-# repair aims a few picoseconds past zero setup slack
+# repair aims a few picoseconds past zero setup slack. Hold aims at 15 ps,
+# since the filled tracks took 6 ps of hold at FF in run R31, and a top's
+# flat timing can read a block's hold a few picoseconds worse. The bus
+# rounds aim at 10 ps, so that the slow view, timed on the flow's
+# extraction with the bus coupling doubled, keeps positive setup slack.
 set eco_rounds         3
 set eco_setup_margin   5
-set eco_hold_margin    10
-set bus_setup_margin   5
+set eco_hold_margin    15
+set bus_setup_margin   10
 set bus_rounds         2
