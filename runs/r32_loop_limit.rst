@@ -105,7 +105,31 @@ larger cell bar and outline. Neither is within this project's reach
 without the specification's owner, so the loop bound stays open, and the
 bench and coverage rows stay pending with it.
 
-4 Not checked
+4 Coverage with assertions off
+==============================
+
+Coverage cannot be measured by the sign-off while random seed 1 stops on
+the loop assertion, and the figure in the pending rows dated from the RTL
+before R21. The bench was therefore built on the RTL of commit ``50e0b3a``
+with the sign-off's simulator flags and line coverage, plus ``--no-assert``,
+and its 12 runs were simulated with the sign-off's seed and period. Every
+run passed its data comparison. The merged coverage of the files in
+``rtl/`` is given in the following table.
+
+==================  ===============  ===============  ======================
+Points              Hit              Total            Without itx_matrix.sv
+==================  ===============  ===============  ======================
+Line                598 (96.9%)      617              587 of 589 (99.7%)
+Branch              908 (97.0%)      936              902 of 914 (98.7%)
+==================  ===============  ===============  ======================
+
+Of the 47 points missed, 33 lie in the functions of ``itx_matrix.sv`` that
+build the transform's constant tables, which run only at elaboration. The
+other 14 are single branches spread over ten files. Both figures are over
+the 90% target, but they are not the sign-off's, which counts only runs
+that pass with assertions on.
+
+5 Not checked
 =============
 
 The second array was not written, and its loops are the estimate of
