@@ -76,6 +76,8 @@ R30    b34331c    Global route        n/a       +13.3     0.00      +9.8      2,
                   ECO in both modes             +6.6      0.00      +11.9               0          29,804
 R31    87c9c7d    Global route        n/a       +4.3      0.00      +10.0     1,210     n/a        29,665
                   ECO in both modes             +6.1      0.00      +11.6               0          29,811
+R34    eac7312    Global route        n/a       +4.3      0.00      +10.0     1,210     n/a        29,665
+                  ECO in both modes             +5.6      0.00      +17.2               0          30,342
 R33    see R33    Global route, 0.9   n/a       +10.1     n/a       +10.0     1,711     n/a        n/a
                   Global route, 1.1             +0.7      n/a       +10.0     1,429     n/a        n/a
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
@@ -107,7 +109,9 @@ not merged. R30 is ``make signoff`` from a clean checkout with the
 shift-mode ECO timed in both modes, and R31 is ``make signoff`` from a
 clean checkout with the clock on M4 to M6, after a trial to GDS. R33
 gives the placer's routability aim of 0.9 and 1.1 against the flow's 1.0
-on R31's netlist, with two seeds each, none of which was landed. R04 (the
+on R31's netlist, with two seeds each, none of which was landed. R34 is
+``make signoff`` from a clean checkout with the last ECO's hold aimed at
+15 ps and its bus rounds at 10 ps, after a trial from the global route. R04 (the
 throughput at 4, 8 and 12 lanes), R09, R13, R16, R21 and R27 (the
 attempts at the loop bound) and R20 (the tests for the surviving mutants)
 are simulation runs with records of their own, and R32 (the loop bound
