@@ -8,14 +8,16 @@
 # ----------------------------------------------------------------------------
 
 # Share of each layer's tracks held back from global routing for the
-# detailed router. M2 is held back most, because the cell pins and the
-# vias down to the M1 rails take much of it. The reserved M7 tracks are
-# obstructions already, so M7 takes only the usual share on top. The
-# overflow at these values lies in the transform between the transpose
-# macros, where placement is too dense, and lower values would only hide
-# it.
+# detailed router. The reserved M7 tracks are obstructions already, so M7
+# takes only the usual share on top. M2 was held back by half, for the cell
+# pins and the vias down to the M1 rails, until the routed wires of run R34
+# were counted at the congested edges of its global route: detailed routing
+# carried a mean of 6.6 M2 wires and at most 13 across edges where half of
+# the 15 tracks had been allowed, and 19.2 wires on M2, M4 and M6 together
+# against an adjusted capacity of 15.5 (scripts/route_crossings.py). M2 now
+# takes the platform's share of a quarter.
 set layer_adjustments {
-  M2  0.50
+  M2  0.25
   M3  0.30
   M4  0.20
   M5  0.20
