@@ -13,7 +13,7 @@ comma     := ,
 
 export PLATFORM_DIR
 
-.PHONY: model model_selftest cases cases_check lanes_cycles shapes_cycles all synth floorplan global_place slice_place detail_place picture \
+.PHONY: model model_selftest cases cases_check lanes_cycles shapes_cycles transform_trace all synth floorplan global_place slice_place detail_place picture \
         clock_tree global_route detail_route eco eco_bus gds views \
         slice_report check_floorplan equiv early signoff_quick ci check_tests \
         check_tests_slices mutant_proofs tools_check power_sources clock_report clock_report_fault filled_tracks filled_tracks_fault sim_checks signoff clean FORCE
@@ -85,6 +85,18 @@ shapes_cycles:
 	failures=$$(grep -c 'Assertion failed in ipred_tb.dut' $$dir/shapes.log); \
 	echo "loop assertion failures: $$failures"; \
 	grep -q '^BENCH PASS' $$dir/shapes.log && test $$failures -eq 0
+
+# Transform stages and transpose halves of the shapes run, traced by a
+# monitor bound into the bench (run R36). Its cycle windows are those of
+# the shapes case.
+transform_trace:
+	@dir=build/transform_trace; mkdir -p $$dir; \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 --top-module ipred_tb \
+	  --Mdir $$dir/obj -o ipred_tb tb/models/*.sv $(BENCH_FILES) tb/itx_trace.sv > $$dir/build.log 2>&1 \
+	  || { tail -20 $$dir/build.log; exit 1; }; \
+	$$dir/obj/ipred_tb +test=shapes +keep_going +verilator+error+limit+1000000 > $$dir/shapes.log 2>&1; \
+	grep -h -E '^(TRACE [0-9]+ counters|FIGURE shape_cycles_32x32|BENCH)' $$dir/shapes.log; \
+	grep -q '^BENCH PASS' $$dir/shapes.log
 
 # ----------------------------------------------------------------------------
 # Stage inputs

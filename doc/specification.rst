@@ -351,8 +351,8 @@ The cycles per CU that the bench's shapes run measures at four lanes
 (``make shapes_cycles``, run R27) are given in the following table. Each is the
 mean over the CUs that follow a CU of the same kind, from one CU's last
 output beat to the next one's. Unsplit 32x32 CUs take about two stage
-times each, which suggests that the two stages do not overlap from one
-such CU to the next. That cause has not been traced.
+times each, because the two stages cannot overlap from one such CU to the
+next (``make transform_trace``, run R36).
 
 =============  ===============  ======
 CU             Split            Cycles
@@ -365,6 +365,24 @@ CU             Split            Cycles
 16x16          horizontal       142
 16x16          vertical         158
 =============  ===============  ======
+
+An unsplit 32x32 block needs the whole transpose buffer. Its 1,024
+coefficients fill one half and its 1,024 first-stage results the other, so
+the first stage of the next such CU starts only once the second stage has
+read its last word and released both regions of its half. In the shapes
+run the first stage waits 780 cycles a CU for that half and 254 for the
+next block's coefficients, and a period takes 2,059 cycles. Overlap would
+need a third half of two more macros, or first-stage results written over
+the block's own coefficients with about 1,536 holding registers. Neither
+is planned, since no target covers these CUs.
+
+The coefficient port takes one beat every two cycles from a source that
+never pauses, because its queue holds two beats behind a registered ready,
+so a 32x32 load takes about 254 cycles instead of 128. The interface gives
+no sustained rate for the port, and the throughput target is met at this
+rate. While a 32x32 block waits for its result half, later blocks are not
+loaded either, and the effect of that on smaller CUs behind it has not
+been measured.
 
 6.3 Residual buffer
 -------------------
