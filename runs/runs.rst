@@ -15,7 +15,9 @@ the placement. From the clock tree on the clocks are propagated, both
 corners are loaded in one session, and the routed stages use the router's
 own extraction, so none of these is a sign-off figure. Overflow is in
 tracks over the adjusted capacity, and DRC is the router's check, all of
-it on the supply nets.
+it on the supply nets. From R35 on, a quarter of the M2 tracks is held
+back from global routing instead of half, so its overflow does not
+compare with the rows before it.
 
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
 Run    Commit     Stage reached       Cells     WNS ps    TNS ns    Hold ps   Ovfl      DRC        Area um2
@@ -78,6 +80,8 @@ R31    87c9c7d    Global route        n/a       +4.3      0.00      +10.0     1,
                   ECO in both modes             +6.1      0.00      +11.6               0          29,811
 R34    eac7312    Global route        n/a       +4.3      0.00      +10.0     1,210     n/a        29,665
                   ECO in both modes             +5.6      0.00      +17.2               0          30,342
+R35    f5ebc70    Global route        n/a       +5.0      0.00      +10.0     425       n/a        29,681
+                  ECO in both modes             +12.3     0.00      +16.6               0          30,224
 R33    see R33    Global route, 0.9   n/a       +10.1     n/a       +10.0     1,711     n/a        n/a
                   Global route, 1.1             +0.7      n/a       +10.0     1,429     n/a        n/a
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
@@ -111,13 +115,17 @@ clean checkout with the clock on M4 to M6, after a trial to GDS. R33
 gives the placer's routability aim of 0.9 and 1.1 against the flow's 1.0
 on R31's netlist, with two seeds each, none of which was landed. R34 is
 ``make signoff`` from a clean checkout with the last ECO's hold aimed at
-15 ps and its bus rounds at 10 ps, after a trial from the global route. R04 (the
+15 ps and its bus rounds at 10 ps, after a trial from the global route. R35
+is ``make signoff`` from a clean checkout with a quarter of the M2 tracks
+held back from global routing instead of half, after a trial from the
+global route. R04 (the
 throughput at 4, 8 and 12 lanes), R09, R13, R16, R21 and R27 (the
 attempts at the loop bound) and R20 (the tests for the surviving mutants)
 are simulation runs with records of their own, and R32 (the loop bound
 against the single reference array) is a simulation and synthesis run
 with its own record, and R26 (the proofs for the surviving mutants) is a
-formal run with its own record. R01 slacks are the synthesis
+formal run with its own record. R36 (the transform stages of unsplit 32x32
+CUs) is a simulation run with its own record. R01 slacks are the synthesis
 estimate before any repair, and R02 ran on the loop RTL as first integrated
 at eight lanes, before it was committed. Each run's record gives the paths,
 the diagnosis and the fix.
