@@ -107,11 +107,14 @@ the shift-mode ECO, after the bus rounds had read +9.1 ps. That stage
 times the functional constraints beside shift mode so that its hold cells
 keep the functional setup margin, but it times them without the bus, so it
 kept the open-track setup and not the bus's. Timing the functional side of
-that stage with the bus drawn in would keep the bus rounds' margin. It was
-not tried in this session. The check passes, but the top has almost no
+that stage with the bus drawn in would keep the bus rounds' margin, and
+was not tried in this run. The check passes, but the top has almost no
 setup room on this path if the tracks are filled next to it, and the slow
-Liberty view, timed on the flow's extraction with the tracks filled, reads
--4.4 ps of setup where R34's read +6.5 ps.
+Liberty view, timed on the flow's extraction with the tracks filled,
+reads -4.4 ps of setup where R34's read +6.5 ps. A scratch copy of the
+view script that reports the path shows that it starts at the loader's
+``left_x4[0]`` and ends at the same ``left_wdata[22]`` through the same
+two hold buffers.
 
 The overflow of 425 tracks stays open. Its three areas are those of R33:
 the predictor's held row and column registers and their selects between
