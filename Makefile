@@ -151,14 +151,14 @@ $(BUILD)/eco.sum: FORCE | $(BUILD)/detail_route.odb
 	$(call inputs_sum,$(BUILD)/detail_route.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
 	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/eco.tcl $(LAYOUT_HOOKS))
 
-$(BUILD)/eco_bus.sum: FORCE | $(BUILD)/eco.odb
+$(BUILD)/eco_shift.sum: FORCE | $(BUILD)/eco.odb
 	$(call inputs_sum,$(BUILD)/eco.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
+	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/eco.tcl $(LAYOUT_HOOKS))
+
+$(BUILD)/eco_bus.sum: FORCE | $(BUILD)/eco_shift.odb
+	$(call inputs_sum,$(BUILD)/eco_shift.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
 	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/eco_bus.tcl flow/frame_store_bus.tcl \
 	  $(LAYOUT_HOOKS))
-
-$(BUILD)/eco_shift.sum: FORCE | $(BUILD)/eco_bus.odb
-	$(call inputs_sum,$(BUILD)/eco_bus.sum $(LAYOUT_SETUP) flow/settings/placement.tcl \
-	  flow/settings/clock_tree.tcl flow/settings/routing.tcl flow/eco.tcl $(LAYOUT_HOOKS))
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -211,35 +211,38 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	@grep -h -E '^(route_violations|antenna_nets|eco_cells)' $(BUILD)/eco.log || true
 eco: $(BUILD)/eco.odb
 
-# Setup repair with the top's bus on the reserved M7 tracks
-$(BUILD)/eco_bus.odb: $(BUILD)/eco_bus.sum
-	$(call layout_stage,eco_bus,LAYOUT_FROM=$(BUILD)/eco.odb LAYOUT_THREADS=$(THREADS))
-	@grep -h -E '^(bus_|open_setup|route_violations|eco_cells)' $(BUILD)/eco_bus.log || true
-eco_bus: $(BUILD)/eco_bus.odb
-
 # The same repair in shift mode, for the hold of the scan paths that only
 # that mode times, with the functional constraints timed beside it so that
-# no shift-mode hold cell takes a functional path's setup slack
+# no shift-mode hold cell takes a functional path's setup slack. It comes
+# before the bus rounds, because it times the functional side without the
+# bus, and its hold cells took the bus rounds' margin on a loader path when
+# it came after them (run R35).
 $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.sum
 	@echo "eco_shift into $(BUILD)/eco_shift.odb"
 	@LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/shift.sdc LAYOUT_FUNC_SDC=constraints/func.sdc \
-	  LAYOUT_FROM=$(BUILD)/eco_bus.odb LAYOUT_STAGE=eco_shift \
+	  LAYOUT_FROM=$(BUILD)/eco.odb LAYOUT_STAGE=eco_shift \
 	  LAYOUT_THREADS=$(THREADS) $(LAYOUT_RUN) flow/eco.tcl > $(BUILD)/eco_shift.log 2>&1 \
 	  || (tail -30 $(BUILD)/eco_shift.log; exit 1)
 	@grep -h -E '^(worst slack|tns|Design area|slvt_share|route_violations|antenna_nets|eco_cells)' \
 	  $(BUILD)/eco_shift.log || true
 
+# Setup repair with the top's bus on the reserved M7 tracks, last
+$(BUILD)/eco_bus.odb: $(BUILD)/eco_bus.sum
+	$(call layout_stage,eco_bus,LAYOUT_FROM=$(BUILD)/eco_shift.odb LAYOUT_THREADS=$(THREADS))
+	@grep -h -E '^(bus_|open_setup|route_violations|eco_cells)' $(BUILD)/eco_bus.log || true
+eco_bus: $(BUILD)/eco_bus.odb
+
 # The routed design that the sign-off reads
-$(BUILD)/final.def: $(BUILD)/eco_shift.odb
-	cp $(BUILD)/eco_shift.def $@
+$(BUILD)/final.def: $(BUILD)/eco_bus.odb
+	cp $(BUILD)/eco_bus.def $@
 
 # Hand-off views: netlist, LEF, SDC and SPEF with the reserved tracks open,
 # and Liberty with them filled, at each corner
 VIEWS := $(foreach corner,slow fast,$(BUILD)/views/ipred_$(corner).lib $(BUILD)/views/ipred_$(corner).spef)
-VIEW_INPUTS := $(BUILD)/eco_shift.odb flow/views.tcl flow/frame_store_bus.tcl $(LAYOUT_HOOKS)
+VIEW_INPUTS := $(BUILD)/eco_bus.odb flow/views.tcl flow/frame_store_bus.tcl $(LAYOUT_HOOKS)
 define view_run
 @mkdir -p $(@D)
-LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/func.sdc LAYOUT_FROM=$(BUILD)/eco_shift.odb LAYOUT_CORNER=$(1) \
+LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/func.sdc LAYOUT_FROM=$(BUILD)/eco_bus.odb LAYOUT_CORNER=$(1) \
   LAYOUT_VIEW=$(2) $(LAYOUT_RUN) flow/views.tcl > $(BUILD)/views_$(1)_$(2).log 2>&1 \
   || (tail -20 $(BUILD)/views_$(1)_$(2).log; exit 1)
 endef
@@ -298,7 +301,7 @@ slice_report: $(BUILD)/$(SLICE_STAGE).odb
 CHECK_STAGE ?= global_place
 check_floorplan: $(BUILD)/$(CHECK_STAGE).odb
 	CHECK_DEF=$(BUILD)/$(CHECK_STAGE).def CHECK_NETLIST=$(BUILD)/synth.v \
-	CHECK_LEGAL=$(if $(filter detail_place eco eco_shift,$(CHECK_STAGE)),1,0) \
+	CHECK_LEGAL=$(if $(filter detail_place eco eco_shift eco_bus,$(CHECK_STAGE)),1,0) \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 \
 	  || (grep -E '^(PASS|FAIL|  )' $(BUILD)/check_floorplan.log; exit 1)
 	@grep -E '^(PASS|FAIL|  )' $(BUILD)/check_floorplan.log
@@ -527,7 +530,7 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) $(if $(SIGNOFF_RECORD),--record) \
 	  signoff/ipred.toml \
 	  || { failed=$$((failed + 1)); echo "=== signoff failed"; }; \
-	for step in $(OWN_CHECKS) "slice_report SLICE_STAGE=eco_shift" "check_floorplan CHECK_STAGE=eco_shift"; do \
+	for step in $(OWN_CHECKS) "slice_report SLICE_STAGE=eco_bus" "check_floorplan CHECK_STAGE=eco_bus"; do \
 	  case $$step in clock_report) step="clock_report $(SIGNOFF_SPEF)";; esac; \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step failed"; }; \
