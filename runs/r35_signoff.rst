@@ -116,6 +116,27 @@ view script that reports the path shows that it starts at the loader's
 ``left_x4[0]`` and ends at the same ``left_wdata[22]`` through the same
 two hold buffers.
 
+Trial T37 ran R35's layout from the first ECO stage with the shift-mode
+ECO first and the bus stage last, at eight threads, and the filled-track
+check and the sign-off's slack check ran on its result. The figures are
+given in the following table.
+
+==========================================  ==================  ==================
+Figure                                      R35                 T37
+==========================================  ==================  ==================
+Filled tracks, setup at SS                  +0.5 ps             +12.2 ps
+Filled tracks, hold at FF                   +10.4 ps            +10.4 ps
+Open tracks, setup at SS and hold at FF     +21.2 / +15.5 ps    +19.8 / +15.1 ps
+Setup, worst of both modes (sign-off)       +20.5 ps            +20.5 ps
+Hold, worst of both modes (sign-off)        +15.4 ps            +15.1 ps
+Cells added by the shift and bus stages     3,499               3,491
+==========================================  ==================  ==================
+
+The order is committed on branch ``eco-order`` (commit ``d0f0a2f``), which
+was not merged, because its ``make signoff`` had not ended when these
+records were written. The slow view and the other checks were not run on
+T37.
+
 The overflow of 425 tracks stays open. Its three areas are those of R33:
 the predictor's held row and column registers and their selects between
 the west banks (about 90 tracks), the transform's western slice column
