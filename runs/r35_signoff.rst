@@ -132,10 +132,8 @@ Hold, worst of both modes (sign-off)        +15.4 ps            +15.1 ps
 Cells added by the shift and bus stages     3,499               3,491
 ==========================================  ==================  ==================
 
-The order is committed on branch ``eco-order`` (commit ``d0f0a2f``), which
-was not merged, because its ``make signoff`` had not ended when these
-records were written. The slow view and the other checks were not run on
-T37.
+The order was committed as ``d0f0a2f`` and taken through ``make signoff``
+as run R37, which has a record of its own.
 
 The overflow of 425 tracks stays open. Its three areas are those of R33:
 the predictor's held row and column registers and their selects between
