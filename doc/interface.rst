@@ -197,7 +197,7 @@ given in the following table.
 =================  ================================  ================================
 Region             Held-over unit                    Other unit
 =================  ================================  ================================
-Above-left         previous ``avail_above``          not available
+Above-left         previous unit's effective above   not available
 Above              previous ``avail_above_right``    ``avail_above``
 Above-right        ``avail_above_right``             ``avail_above_right``
 Left, rows 4j to   ``avail_left``, and the previous  ``avail_left``, and the previous
@@ -241,7 +241,10 @@ handshake with held data crosses to the core and back. The read data is
 captured in the core after the access started, and a write to ERROR has
 taken effect in the core when the access completes. If the core domain is
 in reset at the start of the access or enters reset during it, the access
-completes with ``pslverr`` high and reads zero.
+completes with ``pslverr`` high and reads zero. The APB domain sees
+``rst_n`` only through its own two-flop synchronizer, so this is decided by
+the synchronized copy, two ``pclk`` edges late. An access that starts or
+ends within two ``pclk`` edges of an ``rst_n`` edge can complete either way.
 
 BUSY is high while a unit is open, or while any beat, SP or write-back is
 in flight. A CU counts as completed when its last sample beat has been
@@ -284,7 +287,10 @@ the held-over reads and the left availability.
 While CTRL.ENABLE is low the parser accepts no unit header. Beats of the
 open unit are still accepted and the unit finishes normally. Clearing
 ENABLE, by a write or by ``presetn``, therefore stops the block at the next
-unit boundary. Rows of a unit that no CU covered are written back as 512.
+unit boundary. A unit header is not taken from the port while ENABLE is low
+(``coef_ready`` stays low for it), and BUSY does not count it. An open unit
+that such a header would end with error UNIT stays open until ENABLE is
+set. Samples of rows 61 to 63 that no CU covered are written back as 512.
 
 7 Resources shared by requests
 ==============================

@@ -529,9 +529,11 @@ Region            Contents
 West              Coefficient input registers at the west edge. The four transpose
                   macros in two columns of two, 16.2 um apart in a column, pins
                   facing each other across the transform's bit-slice channel
-North centre      The two template macros at the north edge, pins facing each other
-                  across a channel for their port registers, above the reference
-                  array. Line-buffer pins on the north edge west of the banks
+North centre      The two template macros side by side at the north edge, above the
+                  reference array, both with their pins east. The above-template
+                  macro faces the channel between them, which holds its port
+                  registers, and the left-template macro faces the west banks.
+                  Line-buffer pins on the north edge west of the banks
 Centre            Reference array, template cost engine, predictor lanes and
                   sequencer
 East              Reconstruction banks in a pair at the north edge and a pair
