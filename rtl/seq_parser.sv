@@ -183,7 +183,6 @@ module seq_parser
   logic       prev_valid;
   logic [9:0] prev_ux_next;
   logic [9:0] prev_uy;
-  logic       prev_avail_above;
   logic       prev_avail_above_right;
   logic       held_over;
 
@@ -335,7 +334,6 @@ module seq_parser
       prev_valid             <= 1'b0;
       prev_ux_next           <= '0;
       prev_uy                <= '0;
-      prev_avail_above       <= 1'b0;
       prev_avail_above_right <= 1'b0;
       ctx_ux_lsb             <= 1'b0;
       ctx_above_left         <= 1'b0;
@@ -348,10 +346,9 @@ module seq_parser
       prev_valid             <= 1'b1;
       prev_ux_next           <= hdr_ux + 10'd1;
       prev_uy                <= hdr_uy;
-      prev_avail_above       <= hdr_avail_above;
       prev_avail_above_right <= hdr_avail_above_right;
       ctx_ux_lsb             <= hdr_ux[0];
-      ctx_above_left         <= held_over && prev_avail_above;
+      ctx_above_left         <= held_over && ctx_above;
       ctx_above              <= held_over ? prev_avail_above_right : hdr_avail_above;
       ctx_above_right        <= hdr_avail_above_right;
       // The loop refines the left edge per 4x4 block, from the blocks that
@@ -363,7 +360,8 @@ module seq_parser
   end
 
   // The header's above-left flag is unused, because a held-over unit takes
-  // the previous unit's above flag and any other unit has no corner.
+  // the previous unit's effective above availability and any other unit has
+  // no corner.
   logic unused_header_bits;
   assign unused_header_bits = hdr_avail_above_left;
 
