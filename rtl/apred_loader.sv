@@ -401,6 +401,24 @@ module apred_loader
   logic older_in_flight;
   logic bank_ok;
 
+  // The predictor holds a copied SP while the one before it waits for its
+  // residuals, so the SP before the previous one may not have issued a
+  // single group when this one is loaded, and none of its groups is in
+  // flight. The bank reads therefore also wait while more than one copied
+  // SP has not yet sent its last group through the adders.
+  logic [2:0] unfinished;
+  logic       older_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unfinished <= '0;
+    end else begin
+      unfinished <= unfinished + 3'(copy) - 3'(a_valid && a_last);
+    end
+  end
+
+  assign older_pending = (unfinished > 3'd1);
+
   always_comb begin
     older_in_flight = (a_valid && (a_tag != prev_tag)) || (pr_valid && (pr_tag != prev_tag));
     for (int i = 0; i < 3; i++) begin
@@ -410,7 +428,7 @@ module apred_loader
     end
   end
 
-  assign bank_ok = (state == LOAD) && !older_in_flight && (capture_mode || prev_complete);
+  assign bank_ok = (state == LOAD) && !older_in_flight && !older_pending && (capture_mode || prev_complete);
 
   // Above-line words of line 0 come through the left-column memory
   typedef enum logic [2:0] {
@@ -1180,6 +1198,9 @@ module apred_loader
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       rf_rsp_valid[b] == (flight_valid[2][b] && (flight_source[2][b] == FROM_BANK)));
   end
+
+  // Every SP that reaches the adders was copied before
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(a_valid && a_last && (unfinished == 3'd0)));
 
   // A read and a captured word never meet in one slot
   logic [3:0] capture_slots;
