@@ -17,6 +17,10 @@ module apred_loader
   output logic                       sp_ready,
   input  sp_desc_t                   sp_desc,
 
+  // Unit ended, with bit 0 of its column
+  input  logic                       unit_end,
+  input  logic                       unit_end_lsb,
+
   // SP in the reference array
   output sp_desc_t                   cur_desc,
   output logic [1:0]                 cur_tag,
@@ -110,9 +114,12 @@ module apred_loader
   logic       need_any;
   logic       corner_copy;
   logic [1:0] copy_line;
+  logic       copy_lsb;
   logic [6:0] left_pair;
 
-  assign sp_ready = (state == IDLE);
+  logic copy_busy;
+
+  assign sp_ready = (state == IDLE) && !copy_busy;
   assign accept   = sp_valid && sp_ready;
 
   apred_ctx u_ctx (
@@ -566,9 +573,9 @@ module apred_loader
     rf_rd_valid = '0;
     rf_rd_addr  = '0;
     above_read  = corner_copy && (copy_line != 2'd0);
-    above_addr  = {copy_line, 5'({ux_lsb, 4'd15})};
+    above_addr  = {copy_line, 5'({copy_lsb, 4'd15})};
     left_read   = left_take || (corner_copy && (copy_line == 2'd0));
-    left_addr   = left_take ? {1'b0, left_half, 5'(item_left_y >> 1)} : {2'b10, 5'({ux_lsb, 4'd15})};
+    left_addr   = left_take ? {1'b0, left_half, 5'(item_left_y >> 1)} : {2'b10, 5'({copy_lsb, 4'd15})};
     for (int i = 0; i < 4; i++) begin
       item_take[i] = 1'b0;
       unique case (item_source[i])
@@ -638,7 +645,9 @@ module apred_loader
 
   // Columns 60 to 63 of the above lines share their memory slot with the
   // last four columns that the next unit's reads bring in, so they are
-  // copied out when a unit starts and serve the next unit as its corner
+  // copied out when a unit ends and serve the next unit as its corner. A
+  // unit ended before any CU makes its copy too. The next unit's reads reach
+  // column 60 of a line many cycles after the three copy reads.
   logic [2:0][39:0] corner;
   logic [2:0][39:0] next_corner;
   logic [3:0][39:0] corner_word;
@@ -656,16 +665,22 @@ module apred_loader
       copy_line         <= 2'd3;
       copy_pending      <= '0;
       copy_pending_line <= '0;
+      copy_lsb          <= 1'b0;
+      copy_busy         <= 1'b0;
       corner            <= '0;
       next_corner       <= '0;
     end else begin
-      if (accept && sp_desc.unit_first) begin
+      if (unit_end) begin
         copy_line <= 2'd0;
-        corner    <= next_corner;
+        copy_lsb  <= unit_end_lsb;
       end else if (corner_copy) begin
         copy_line <= copy_line + 2'd1;
       end
-      copy_pending      <= {copy_pending[1:0], corner_copy && !(accept && sp_desc.unit_first)};
+      if (accept && sp_desc.unit_first) begin
+        corner <= next_corner;
+      end
+      copy_busy         <= unit_end || corner_copy || (|copy_pending[1:0]);
+      copy_pending      <= {copy_pending[1:0], corner_copy && !unit_end};
       copy_pending_line <= {copy_pending_line[1:0], copy_line};
       if (copy_pending[2]) begin
         next_corner[copy_pending_line[2]] <= (copy_pending_line[2] == 2'd0) ? above0_data : above_data;

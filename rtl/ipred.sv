@@ -121,6 +121,8 @@ module ipred
   logic                       ta_wr_ready;
   logic [6:0]                 ta_wr_addr;
   logic [39:0]                ta_wr_data;
+  logic                       unit_end;
+  logic                       unit_end_lsb;
 
   // Transform and reconstruction
   logic                       rs_valid;
@@ -228,7 +230,9 @@ module ipred
     .ta_wr_valid  (ta_wr_valid),
     .ta_wr_ready  (ta_wr_ready),
     .ta_wr_addr   (ta_wr_addr),
-    .ta_wr_data   (ta_wr_data)
+    .ta_wr_data   (ta_wr_data),
+    .unit_end     (unit_end),
+    .unit_end_lsb (unit_end_lsb)
   );
 
   ipred_tce u_tce (
@@ -271,6 +275,8 @@ module ipred
     .ta_wr_ready    (ta_wr_ready),
     .ta_wr_addr     (ta_wr_addr),
     .ta_wr_data     (ta_wr_data),
+    .unit_end       (unit_end),
+    .unit_end_lsb   (unit_end_lsb),
     .tc_start       (tc_start),
     .tc_log2w       (tc_log2w),
     .tc_log2h       (tc_log2h),

@@ -24,6 +24,10 @@ module ipred_apred
   input  logic [6:0]                 ta_wr_addr,
   input  logic [39:0]                ta_wr_data,
 
+  // Unit ended, with bit 0 of its column
+  input  logic                       unit_end,
+  input  logic                       unit_end_lsb,
+
   // Template cost engine
   output logic                       tc_start,
   output logic [1:0]                 tc_log2w,
@@ -158,6 +162,8 @@ module ipred_apred
     .sp_valid         (sp_valid),
     .sp_ready         (sp_ready),
     .sp_desc          (sp_desc),
+    .unit_end         (unit_end),
+    .unit_end_lsb     (unit_end_lsb),
     .cur_desc         (cur_desc),
     .cur_tag          (cur_tag),
     .cur_length       (cur_length),

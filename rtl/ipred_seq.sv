@@ -72,7 +72,11 @@ module ipred_seq
   output logic         ta_wr_valid,
   input  logic         ta_wr_ready,
   output logic [6:0]   ta_wr_addr,
-  output logic [39:0]  ta_wr_data
+  output logic [39:0]  ta_wr_data,
+
+  // Unit ended, with bit 0 of its column
+  output logic         unit_end,
+  output logic         unit_end_lsb
 );
 
   // SPs between release and their last sample beat, and done queue depth
@@ -222,6 +226,24 @@ module ipred_seq
     .wb_reading  (wb_reading),
     .busy        (sched_busy)
   );
+
+  // A unit without SPs can end while its own reads still run, so the pulse
+  // for the loop's corner copy waits for them
+  logic end_waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_end     <= 1'b0;
+      unit_end_lsb <= 1'b0;
+      end_waiting  <= 1'b0;
+    end else begin
+      unit_end    <= (wb_start || end_waiting) && !read_busy;
+      end_waiting <= (wb_start || end_waiting) && read_busy;
+      if (wb_start) begin
+        unit_end_lsb <= wb_unit[0];
+      end
+    end
+  end
 
   // ==========================================================================
   // Line-buffer client
