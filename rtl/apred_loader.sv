@@ -42,6 +42,7 @@ module apred_loader
   output logic                       left_read,
   output logic [6:0]                 left_addr,
   input  logic [63:0]                left_data,
+  input  logic [59:0]                left_copy_data,
   output logic                       left_half,
 
   // Groups at the fusion output and at the adders
@@ -443,7 +444,8 @@ module apred_loader
     FROM_ABOVE,
     FROM_ABOVE0,
     FROM_LEFT,
-    FROM_CORNER
+    FROM_CORNER,
+    FROM_LEFT_COPY
   } source_t;
 
   logic [3:0]              item_pending;
@@ -537,8 +539,19 @@ module apred_loader
     end
   end
 
+  // Second left channel through the copy in the above-line memory. It
+  // serves an SP below the unit's top row, which reads no above line, when
+  // the pairs of both slot pairs are free. The first channel then takes
+  // slots 3 and 0 and the copy slots 1 and 2, because a left-column word is
+  // at x4 = -1.
+  logic below_top;
+  logic dual;
+
+  assign below_top = (cur_desc.y4 != 4'd0);
+  assign dual      = below_top && (&pair_free) && !corner_copy;
+
   always_comb begin
-    if (pair_free[0] && (!pair_free[1] || (pair_entry[0] < pair_entry[1]))) begin
+    if (pair_free[0] && (!pair_free[1] || dual || (pair_entry[0] < pair_entry[1]))) begin
       left_pair = pair_entry[0];
     end else begin
       left_pair = pair_entry[1];
@@ -547,6 +560,27 @@ module apred_loader
 
   assign left_slot = left_x4[1:0] + left_pair[1:0];
   assign left_take = (state == LOAD) && (|pair_free) && !(corner_copy && (copy_line == 2'd0));
+
+  logic       left2_take;
+  logic [6:0] left2_pair;
+  logic [1:0] left2_slot;
+  logic [7:0] item_left2_y;
+
+  assign left2_take   = left_take && dual;
+  assign left2_pair   = pair_entry[1];
+  assign left2_slot   = 2'd1;
+  assign item_left2_y = top_y - 8'sd4 + 8'(left2_pair);
+
+  // Both left channels by index
+  logic [1:0]       channel_take;
+  logic [1:0][6:0]  channel_pair;
+  logic [1:0][1:0]  channel_slot;
+  logic [1:0][7:0]  channel_y;
+
+  assign channel_take = {left2_take, left_take};
+  assign channel_pair = {left2_pair, left_pair};
+  assign channel_slot = {left2_slot, left_slot};
+  assign channel_y    = {item_left2_y, item_left_y};
 
   always_comb begin
     logic above_taken;
@@ -604,19 +638,25 @@ module apred_loader
           item_take[i] = item_pending[i] && !capture_banks[item_slot[i]];
         end
       endcase
-      if (left_take && ((2'(i) == left_slot) || (2'(i) == left_slot + 2'd1))) begin
+      if (left2_take || (left_take && ((2'(i) == left_slot) || (2'(i) == left_slot + 2'd1)))) begin
         rf_rd_valid[i] = 1'b0;
         item_take[i]   = 1'b0;
       end
+    end
+    if (left2_take) begin
+      above_read = 1'b1;
+      above_addr = {left_half, left_half, 5'(item_left2_y >> 1)};
     end
   end
 
   always_comb begin
     col_issue = '0;
     row_issue = '0;
-    if (left_take) begin
-      col_issue[left_pair]        = 1'b1;
-      col_issue[left_pair + 7'd1] = 1'b1;
+    for (int c = 0; c < 2; c++) begin
+      if (channel_take[c]) begin
+        col_issue[channel_pair[c]]        = 1'b1;
+        col_issue[channel_pair[c] + 7'd1] = 1'b1;
+      end
     end
     for (int i = 0; i < 4; i++) begin
       if (item_take[i]) begin
@@ -711,13 +751,15 @@ module apred_loader
     new_x4     = '0;
     new_y      = '0;
     new_early  = '0;
-    if (left_take) begin
-      for (int k = 0; k < 2; k++) begin
-        new_valid[left_slot + 2'(k)]  = 1'b1;
-        new_source[left_slot + 2'(k)] = FROM_LEFT;
-        new_x4[left_slot + 2'(k)]     = 6'h3F;
-        new_y[left_slot + 2'(k)]      = item_left_y + 8'(k);
-        new_early[left_slot + 2'(k)]  = 1'b1;
+    for (int c = 0; c < 2; c++) begin
+      if (channel_take[c]) begin
+        for (int k = 0; k < 2; k++) begin
+          new_valid[channel_slot[c] + 2'(k)]  = 1'b1;
+          new_source[channel_slot[c] + 2'(k)] = (c == 0) ? FROM_LEFT : FROM_LEFT_COPY;
+          new_x4[channel_slot[c] + 2'(k)]     = 6'h3F;
+          new_y[channel_slot[c] + 2'(k)]      = channel_y[c] + 8'(k);
+          new_early[channel_slot[c] + 2'(k)]  = 1'b1;
+        end
       end
     end
     for (int i = 0; i < 4; i++) begin
@@ -760,11 +802,14 @@ module apred_loader
 
   // A left-column word holds x = -3 to -1 of an even and an odd row
   logic [1:0][3:0][9:0] left_word;
+  logic [1:0][3:0][9:0] left_copy_word;
 
   for (genvar p = 0; p < 2; p++) begin : g_left_word
-    assign left_word[p][0] = '0;
+    assign left_word[p][0]      = '0;
+    assign left_copy_word[p][0] = '0;
     for (genvar i = 1; i < 4; i++) begin : g_sample
-      assign left_word[p][i] = left_data[30 * p + 10 * (i - 1) +: 10];
+      assign left_word[p][i]      = left_data[30 * p + 10 * (i - 1) +: 10];
+      assign left_copy_word[p][i] = left_copy_data[30 * p + 10 * (i - 1) +: 10];
     end
   end
 
@@ -792,11 +837,12 @@ module apred_loader
         event_y[b]     = flight_y[2][b];
         for (int i = 0; i < 4; i++) begin
           unique case (flight_source[2][b])
-            FROM_BANK:   event_data[b][i] = rf_rsp_data[b][10 * i +: 10];
-            FROM_ABOVE:  event_data[b][i] = above_data[10 * i +: 10];
-            FROM_ABOVE0: event_data[b][i] = above0_data[10 * i +: 10];
-            FROM_LEFT:   event_data[b][i] = left_word[flight_y[2][b][0]][i];
-            default:     event_data[b][i] = corner_word[2'(flight_y[2][b] + 8'sd3)][10 * i +: 10];
+            FROM_BANK:      event_data[b][i] = rf_rsp_data[b][10 * i +: 10];
+            FROM_ABOVE:     event_data[b][i] = above_data[10 * i +: 10];
+            FROM_ABOVE0:    event_data[b][i] = above0_data[10 * i +: 10];
+            FROM_LEFT:      event_data[b][i] = left_word[flight_y[2][b][0]][i];
+            FROM_LEFT_COPY: event_data[b][i] = ((b == 1) || (b == 2)) ? left_copy_word[flight_y[2][b][0]][i] : '0;
+            default:        event_data[b][i] = corner_word[2'(flight_y[2][b] + 8'sd3)][10 * i +: 10];
           endcase
         end
       end
@@ -1213,6 +1259,10 @@ module apred_loader
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       rf_rsp_valid[b] == (flight_valid[2][b] && (flight_source[2][b] == FROM_BANK)));
   end
+
+  // Left-column words are at x4 = -1, which the copy channel's fixed slots
+  // rely on
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !left_take || (left_x4 == -7'sd1));
 
   // Every SP that reaches the adders was copied before
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(a_valid && a_last && (unfinished == 3'd0)));

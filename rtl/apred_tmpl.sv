@@ -21,6 +21,7 @@ module apred_tmpl
   input  logic                   above_read,
   input  logic [6:0]             above_addr,
   output logic [39:0]            above_data,
+  output logic [59:0]            left_copy_data,
   input  logic                   left_read,
   input  logic [6:0]             left_addr,
   output logic [63:0]            left_data,
@@ -43,9 +44,12 @@ module apred_tmpl
 
   // Lines 1 and 2 are kept here. Line 0 (y = -3) is kept in the free words
   // 64 to 95 of the left-column memory, so that the two memories serve two
-  // above-line reads a cycle. Loader reads win, so a sequencer write waits
-  // for a free cycle of its memory.
+  // above-line reads a cycle. Words 0 to 31 and 96 to 127 hold a second copy
+  // of the two left-column halves, so that the two memories also serve two
+  // left-column reads a cycle. Loader reads win, then left-column writes, so
+  // a sequencer write waits for a free cycle of its memory.
   logic        pop;
+  logic [65:0] pop_entry;
   logic        ta_line0;
   logic        ta_above;
   logic        ta_left;
@@ -55,12 +59,12 @@ module apred_tmpl
   logic [63:0] above_wdata;
   logic [63:0] above_rdata;
   logic [1:0]  above_pending;
-  logic [39:0] above_q;
+  logic [59:0] above_q;
 
   assign ta_line0    = (ta_wr_addr[6:5] == 2'd0);
-  assign ta_above    = ta_wr_valid && !ta_line0 && !above_read;
+  assign ta_above    = ta_wr_valid && !ta_line0 && !above_read && !pop;
   assign ta_left     = ta_wr_valid && ta_line0 && !left_read && !pop;
-  assign ta_wr_ready = ta_line0 ? (!left_read && !pop) : !above_read;
+  assign ta_wr_ready = !pop && (ta_line0 ? !left_read : !above_read);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -70,11 +74,14 @@ module apred_tmpl
       above_wdata   <= '0;
       above_pending <= '0;
     end else begin
-      above_ce      <= above_read || ta_above;
-      above_we      <= ta_above;
+      above_ce      <= above_read || pop || ta_above;
+      above_we      <= !above_read && (pop || ta_above);
       above_pending <= {above_pending[0], above_read};
       if (above_read) begin
         above_a <= above_addr;
+      end else if (pop) begin
+        above_a     <= {pop_entry[65], pop_entry[65:60]};
+        above_wdata <= {4'd0, pop_entry[59:0]};
       end else if (ta_above) begin
         above_a <= ta_wr_addr;
         for (int i = 0; i < 4; i++) begin
@@ -95,13 +102,18 @@ module apred_tmpl
 
   always_ff @(posedge clk) begin
     if (above_pending[1]) begin
-      for (int i = 0; i < 4; i++) begin
-        above_q[10 * i +: 10] <= above_rdata[16 * i +: 10];
-      end
+      above_q <= above_rdata[59:0];
     end
   end
 
-  assign above_data = above_q;
+  for (genvar i = 0; i < 4; i++) begin : g_above_data
+    assign above_data[10 * i +: 10] = above_q[16 * i +: 10];
+  end
+
+  assign left_copy_data = above_q;
+
+  logic unused_above_rdata;
+  assign unused_above_rdata = ^above_rdata[63:60];
 
   // ==========================================================================
   // Left columns
@@ -143,7 +155,8 @@ module apred_tmpl
     end
   end
 
-  assign pop             = (used != 4'd0) && !left_read;
+  assign pop             = (used != 4'd0) && !left_read && !above_read;
+  assign pop_entry       = queue[head];
   assign left_queue_used = used;
 
   always_ff @(posedge clk) begin

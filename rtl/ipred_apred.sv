@@ -92,6 +92,7 @@ module ipred_apred
   logic        left_read;
   logic [6:0]  left_addr;
   logic [63:0] left_data;
+  logic [59:0] left_copy_data;
   logic        left_half;
   logic [3:0]  left_queue_used;
 
@@ -107,6 +108,7 @@ module ipred_apred
     .above_read      (above_read),
     .above_addr      (above_addr),
     .above_data      (above_data),
+    .left_copy_data  (left_copy_data),
     .left_read       (left_read),
     .left_addr       (left_addr),
     .left_data       (left_data),
@@ -180,6 +182,7 @@ module ipred_apred
     .left_read        (left_read),
     .left_addr        (left_addr),
     .left_data        (left_data),
+    .left_copy_data   (left_copy_data),
     .left_half        (left_half),
     .pr_valid         (pr_valid),
     .pr_first         (pr_first),
