@@ -20,10 +20,10 @@ set mutants {
   }
   94 {
     rtl/apred_loader.sv apred_loader {
-      222
+      230
       {      if (accept) begin}
       "      have_sp <= 1'b1;\n      if (accept) begin"
-      226
+      234
       {        have_sp        <= 1'b1;}
       {}
     }
