@@ -17,6 +17,10 @@ module apred_loader
   output logic                       sp_ready,
   input  sp_desc_t                   sp_desc,
 
+  // Unit ended, with bit 0 of its column
+  input  logic                       unit_end,
+  input  logic                       unit_end_lsb,
+
   // SP in the reference array
   output sp_desc_t                   cur_desc,
   output logic [1:0]                 cur_tag,
@@ -38,6 +42,7 @@ module apred_loader
   output logic                       left_read,
   output logic [6:0]                 left_addr,
   input  logic [63:0]                left_data,
+  input  logic [59:0]                left_copy_data,
   output logic                       left_half,
 
   // Groups at the fusion output and at the adders
@@ -110,9 +115,12 @@ module apred_loader
   logic       need_any;
   logic       corner_copy;
   logic [1:0] copy_line;
+  logic       copy_lsb;
   logic [6:0] left_pair;
 
-  assign sp_ready = (state == IDLE);
+  logic copy_busy;
+
+  assign sp_ready = (state == IDLE) && !copy_busy;
   assign accept   = sp_valid && sp_ready;
 
   apred_ctx u_ctx (
@@ -401,6 +409,24 @@ module apred_loader
   logic older_in_flight;
   logic bank_ok;
 
+  // The predictor holds a copied SP while the one before it waits for its
+  // residuals, so the SP before the previous one may not have issued a
+  // single group when this one is loaded, and none of its groups is in
+  // flight. The bank reads therefore also wait while more than one copied
+  // SP has not yet sent its last group through the adders.
+  logic [2:0] unfinished;
+  logic       older_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unfinished <= '0;
+    end else begin
+      unfinished <= unfinished + 3'(copy) - 3'(a_valid && a_last);
+    end
+  end
+
+  assign older_pending = (unfinished > 3'd1);
+
   always_comb begin
     older_in_flight = (a_valid && (a_tag != prev_tag)) || (pr_valid && (pr_tag != prev_tag));
     for (int i = 0; i < 3; i++) begin
@@ -410,7 +436,7 @@ module apred_loader
     end
   end
 
-  assign bank_ok = (state == LOAD) && !older_in_flight && (capture_mode || prev_complete);
+  assign bank_ok = (state == LOAD) && !older_in_flight && !older_pending && (capture_mode || prev_complete);
 
   // Above-line words of line 0 come through the left-column memory
   typedef enum logic [2:0] {
@@ -418,7 +444,8 @@ module apred_loader
     FROM_ABOVE,
     FROM_ABOVE0,
     FROM_LEFT,
-    FROM_CORNER
+    FROM_CORNER,
+    FROM_LEFT_COPY
   } source_t;
 
   logic [3:0]              item_pending;
@@ -512,8 +539,19 @@ module apred_loader
     end
   end
 
+  // Second left channel through the copy in the above-line memory. It
+  // serves an SP below the unit's top row, which reads no above line, when
+  // the pairs of both slot pairs are free. The first channel then takes
+  // slots 3 and 0 and the copy slots 1 and 2, because a left-column word is
+  // at x4 = -1.
+  logic below_top;
+  logic dual;
+
+  assign below_top = (cur_desc.y4 != 4'd0);
+  assign dual      = below_top && (&pair_free) && !corner_copy;
+
   always_comb begin
-    if (pair_free[0] && (!pair_free[1] || (pair_entry[0] < pair_entry[1]))) begin
+    if (pair_free[0] && (!pair_free[1] || dual || (pair_entry[0] < pair_entry[1]))) begin
       left_pair = pair_entry[0];
     end else begin
       left_pair = pair_entry[1];
@@ -522,6 +560,27 @@ module apred_loader
 
   assign left_slot = left_x4[1:0] + left_pair[1:0];
   assign left_take = (state == LOAD) && (|pair_free) && !(corner_copy && (copy_line == 2'd0));
+
+  logic       left2_take;
+  logic [6:0] left2_pair;
+  logic [1:0] left2_slot;
+  logic [7:0] item_left2_y;
+
+  assign left2_take   = left_take && dual;
+  assign left2_pair   = pair_entry[1];
+  assign left2_slot   = 2'd1;
+  assign item_left2_y = top_y - 8'sd4 + 8'(left2_pair);
+
+  // Both left channels by index
+  logic [1:0]       channel_take;
+  logic [1:0][6:0]  channel_pair;
+  logic [1:0][1:0]  channel_slot;
+  logic [1:0][7:0]  channel_y;
+
+  assign channel_take = {left2_take, left_take};
+  assign channel_pair = {left2_pair, left_pair};
+  assign channel_slot = {left2_slot, left_slot};
+  assign channel_y    = {item_left2_y, item_left_y};
 
   always_comb begin
     logic above_taken;
@@ -548,9 +607,9 @@ module apred_loader
     rf_rd_valid = '0;
     rf_rd_addr  = '0;
     above_read  = corner_copy && (copy_line != 2'd0);
-    above_addr  = {copy_line, 5'({ux_lsb, 4'd15})};
+    above_addr  = {copy_line, 5'({copy_lsb, 4'd15})};
     left_read   = left_take || (corner_copy && (copy_line == 2'd0));
-    left_addr   = left_take ? {1'b0, left_half, 5'(item_left_y >> 1)} : {2'b10, 5'({ux_lsb, 4'd15})};
+    left_addr   = left_take ? {1'b0, left_half, 5'(item_left_y >> 1)} : {2'b10, 5'({copy_lsb, 4'd15})};
     for (int i = 0; i < 4; i++) begin
       item_take[i] = 1'b0;
       unique case (item_source[i])
@@ -579,19 +638,25 @@ module apred_loader
           item_take[i] = item_pending[i] && !capture_banks[item_slot[i]];
         end
       endcase
-      if (left_take && ((2'(i) == left_slot) || (2'(i) == left_slot + 2'd1))) begin
+      if (left2_take || (left_take && ((2'(i) == left_slot) || (2'(i) == left_slot + 2'd1)))) begin
         rf_rd_valid[i] = 1'b0;
         item_take[i]   = 1'b0;
       end
+    end
+    if (left2_take) begin
+      above_read = 1'b1;
+      above_addr = {left_half, left_half, 5'(item_left2_y >> 1)};
     end
   end
 
   always_comb begin
     col_issue = '0;
     row_issue = '0;
-    if (left_take) begin
-      col_issue[left_pair]        = 1'b1;
-      col_issue[left_pair + 7'd1] = 1'b1;
+    for (int c = 0; c < 2; c++) begin
+      if (channel_take[c]) begin
+        col_issue[channel_pair[c]]        = 1'b1;
+        col_issue[channel_pair[c] + 7'd1] = 1'b1;
+      end
     end
     for (int i = 0; i < 4; i++) begin
       if (item_take[i]) begin
@@ -620,7 +685,9 @@ module apred_loader
 
   // Columns 60 to 63 of the above lines share their memory slot with the
   // last four columns that the next unit's reads bring in, so they are
-  // copied out when a unit starts and serve the next unit as its corner
+  // copied out when a unit ends and serve the next unit as its corner. A
+  // unit ended before any CU makes its copy too. The next unit's reads reach
+  // column 60 of a line many cycles after the three copy reads.
   logic [2:0][39:0] corner;
   logic [2:0][39:0] next_corner;
   logic [3:0][39:0] corner_word;
@@ -638,16 +705,22 @@ module apred_loader
       copy_line         <= 2'd3;
       copy_pending      <= '0;
       copy_pending_line <= '0;
+      copy_lsb          <= 1'b0;
+      copy_busy         <= 1'b0;
       corner            <= '0;
       next_corner       <= '0;
     end else begin
-      if (accept && sp_desc.unit_first) begin
+      if (unit_end) begin
         copy_line <= 2'd0;
-        corner    <= next_corner;
+        copy_lsb  <= unit_end_lsb;
       end else if (corner_copy) begin
         copy_line <= copy_line + 2'd1;
       end
-      copy_pending      <= {copy_pending[1:0], corner_copy && !(accept && sp_desc.unit_first)};
+      if (accept && sp_desc.unit_first) begin
+        corner <= next_corner;
+      end
+      copy_busy         <= unit_end || corner_copy || (|copy_pending[1:0]);
+      copy_pending      <= {copy_pending[1:0], corner_copy && !unit_end};
       copy_pending_line <= {copy_pending_line[1:0], copy_line};
       if (copy_pending[2]) begin
         next_corner[copy_pending_line[2]] <= (copy_pending_line[2] == 2'd0) ? above0_data : above_data;
@@ -678,13 +751,15 @@ module apred_loader
     new_x4     = '0;
     new_y      = '0;
     new_early  = '0;
-    if (left_take) begin
-      for (int k = 0; k < 2; k++) begin
-        new_valid[left_slot + 2'(k)]  = 1'b1;
-        new_source[left_slot + 2'(k)] = FROM_LEFT;
-        new_x4[left_slot + 2'(k)]     = 6'h3F;
-        new_y[left_slot + 2'(k)]      = item_left_y + 8'(k);
-        new_early[left_slot + 2'(k)]  = 1'b1;
+    for (int c = 0; c < 2; c++) begin
+      if (channel_take[c]) begin
+        for (int k = 0; k < 2; k++) begin
+          new_valid[channel_slot[c] + 2'(k)]  = 1'b1;
+          new_source[channel_slot[c] + 2'(k)] = (c == 0) ? FROM_LEFT : FROM_LEFT_COPY;
+          new_x4[channel_slot[c] + 2'(k)]     = 6'h3F;
+          new_y[channel_slot[c] + 2'(k)]      = channel_y[c] + 8'(k);
+          new_early[channel_slot[c] + 2'(k)]  = 1'b1;
+        end
       end
     end
     for (int i = 0; i < 4; i++) begin
@@ -727,11 +802,14 @@ module apred_loader
 
   // A left-column word holds x = -3 to -1 of an even and an odd row
   logic [1:0][3:0][9:0] left_word;
+  logic [1:0][3:0][9:0] left_copy_word;
 
   for (genvar p = 0; p < 2; p++) begin : g_left_word
-    assign left_word[p][0] = '0;
+    assign left_word[p][0]      = '0;
+    assign left_copy_word[p][0] = '0;
     for (genvar i = 1; i < 4; i++) begin : g_sample
-      assign left_word[p][i] = left_data[30 * p + 10 * (i - 1) +: 10];
+      assign left_word[p][i]      = left_data[30 * p + 10 * (i - 1) +: 10];
+      assign left_copy_word[p][i] = left_copy_data[30 * p + 10 * (i - 1) +: 10];
     end
   end
 
@@ -759,11 +837,12 @@ module apred_loader
         event_y[b]     = flight_y[2][b];
         for (int i = 0; i < 4; i++) begin
           unique case (flight_source[2][b])
-            FROM_BANK:   event_data[b][i] = rf_rsp_data[b][10 * i +: 10];
-            FROM_ABOVE:  event_data[b][i] = above_data[10 * i +: 10];
-            FROM_ABOVE0: event_data[b][i] = above0_data[10 * i +: 10];
-            FROM_LEFT:   event_data[b][i] = left_word[flight_y[2][b][0]][i];
-            default:     event_data[b][i] = corner_word[2'(flight_y[2][b] + 8'sd3)][10 * i +: 10];
+            FROM_BANK:      event_data[b][i] = rf_rsp_data[b][10 * i +: 10];
+            FROM_ABOVE:     event_data[b][i] = above_data[10 * i +: 10];
+            FROM_ABOVE0:    event_data[b][i] = above0_data[10 * i +: 10];
+            FROM_LEFT:      event_data[b][i] = left_word[flight_y[2][b][0]][i];
+            FROM_LEFT_COPY: event_data[b][i] = ((b == 1) || (b == 2)) ? left_copy_word[flight_y[2][b][0]][i] : '0;
+            default:        event_data[b][i] = corner_word[2'(flight_y[2][b] + 8'sd3)][10 * i +: 10];
           endcase
         end
       end
@@ -1180,6 +1259,13 @@ module apred_loader
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       rf_rsp_valid[b] == (flight_valid[2][b] && (flight_source[2][b] == FROM_BANK)));
   end
+
+  // Left-column words are at x4 = -1, which the copy channel's fixed slots
+  // rely on
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !left_take || (left_x4 == -7'sd1));
+
+  // Every SP that reaches the adders was copied before
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(a_valid && a_last && (unfinished == 3'd0)));
 
   // A read and a captured word never meet in one slot
   logic [3:0] capture_slots;

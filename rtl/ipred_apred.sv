@@ -24,6 +24,10 @@ module ipred_apred
   input  logic [6:0]                 ta_wr_addr,
   input  logic [39:0]                ta_wr_data,
 
+  // Unit ended, with bit 0 of its column
+  input  logic                       unit_end,
+  input  logic                       unit_end_lsb,
+
   // Template cost engine
   output logic                       tc_start,
   output logic [1:0]                 tc_log2w,
@@ -88,6 +92,7 @@ module ipred_apred
   logic        left_read;
   logic [6:0]  left_addr;
   logic [63:0] left_data;
+  logic [59:0] left_copy_data;
   logic        left_half;
   logic [3:0]  left_queue_used;
 
@@ -103,6 +108,7 @@ module ipred_apred
     .above_read      (above_read),
     .above_addr      (above_addr),
     .above_data      (above_data),
+    .left_copy_data  (left_copy_data),
     .left_read       (left_read),
     .left_addr       (left_addr),
     .left_data       (left_data),
@@ -158,6 +164,8 @@ module ipred_apred
     .sp_valid         (sp_valid),
     .sp_ready         (sp_ready),
     .sp_desc          (sp_desc),
+    .unit_end         (unit_end),
+    .unit_end_lsb     (unit_end_lsb),
     .cur_desc         (cur_desc),
     .cur_tag          (cur_tag),
     .cur_length       (cur_length),
@@ -174,6 +182,7 @@ module ipred_apred
     .left_read        (left_read),
     .left_addr        (left_addr),
     .left_data        (left_data),
+    .left_copy_data   (left_copy_data),
     .left_half        (left_half),
     .pr_valid         (pr_valid),
     .pr_first         (pr_first),
