@@ -11,6 +11,8 @@
 #define SEARCH_LIMIT  400
 #define COEF_MAX      32767
 #define COEF_MIN      (-32768)
+#define MAX_HOLDS     4
+#define BRIGHT_DC     8000
 
 enum coef_style {
   STYLE_MIXED,
@@ -28,6 +30,9 @@ struct builder {
   int zero_percent;
   int extreme_percent;
   int outliers;
+  int hold_count;
+  size_t hold_beat[MAX_HOLDS];
+  size_t hold_owed[MAX_HOLDS];
 };
 
 struct area {
@@ -58,6 +63,28 @@ static void put_unit(struct builder *builder, int ux, int uy)
   header.above_left = ux > 0 && uy > 0;
   header.above_right = uy > 0 && ux + 1 < builder->picture_width;
   put(builder, unit_header_pack(&header));
+}
+
+static void put_unit_flags(struct builder *builder, int ux, int uy, int left, int above,
+                           int above_left, int above_right)
+{
+  struct unit_header header;
+  header.ux = ux;
+  header.uy = uy;
+  header.left = left;
+  header.above = above;
+  header.above_left = above_left;
+  header.above_right = above_right;
+  put(builder, unit_header_pack(&header));
+}
+
+// The bench holds the last beat put so far until the block has sent every
+// sample beat of the SPs before it.
+static void hold_last_beat(struct builder *builder)
+{
+  if (builder->hold_count == MAX_HOLDS)
+    fatal("more than %d held beats in one case", MAX_HOLDS);
+  builder->hold_beat[builder->hold_count++] = builder->stream.count - 1;
 }
 
 static struct cu_header make_cu(int x, int y, int w, int h, int isp)
@@ -185,6 +212,31 @@ static void put_cu(struct builder *builder, const struct cu_header *header, int 
   put(builder, cu_header_pack(header));
   for (size_t i = 0; i < count; i++)
     put(builder, beats[i]);
+}
+
+static void put_mode_cu(struct builder *builder, int x, int y, int w, int h, int isp,
+                        const int mode[CANDIDATES], int last)
+{
+  struct cu_header header = make_cu(x, y, w, h, isp);
+  for (int i = 0; i < CANDIDATES; i++)
+    header.mode[i] = mode[i];
+  random_types(&builder->rng, &header);
+  header.last = last;
+  put_cu(builder, &header, STYLE_SMALL);
+}
+
+// A unit with one CU, DCT-II both ways, whose DC coefficient alone is set
+static void put_dc_unit(struct builder *builder, int ux, int uy, int x, int y, int size,
+                        int dc)
+{
+  struct cu_header header = make_cu(x, y, size, size, ISP_NONE);
+  header.last = 1;
+  put_unit_flags(builder, ux, uy, 0, 0, 0, 0);
+  put(builder, cu_header_pack(&header));
+  for (int i = 0; i < size * size; i += 8) {
+    int32_t coef[8] = { i == 0 ? dc : 0 };
+    put(builder, coef_pack(coef));
+  }
 }
 
 // ============================================================================
@@ -584,6 +636,125 @@ static void build_angles(struct builder *builder)
   }
 }
 
+// Each held-over unit follows a bright unit, and one of its SPs reads a
+// reference sample that the SP two places before it reconstructs. The bank
+// word of that sample still holds the bright unit's value until then. The
+// first and third units hold back the last beat of that earlier SP, and the
+// second puts a 16x16 SP, which waits for its transform, at that place.
+static void build_late_reference(struct builder *builder)
+{
+  static const int mode66[CANDIDATES] = { 66, 66, 66, 66, 66, 66 };
+  static const int mode47[CANDIDATES] = { 47, 47, 47, 47, 47, 47 };
+  static const int mode19[CANDIDATES] = { 19, 19, 19, 19, 19, 19 };
+
+  builder->picture_width = 2;
+
+  // The 8x4 SP at (4,16) reads rec(12,15) from the 4x4 SP at (12,12)
+  put_dc_unit(builder, 0, 0, 0, 0, 16, BRIGHT_DC);
+  put_unit_flags(builder, 1, 0, 1, 0, 0, 0);
+  put_small_cu(builder, 0, 0, 16, 8, STYLE_SMALL, 0);
+  put_small_cu(builder, 0, 8, 16, 4, STYLE_SMALL, 0);
+  put_small_cu(builder, 0, 12, 4, 4, STYLE_SMALL, 0);
+  put_small_cu(builder, 4, 12, 8, 4, STYLE_SMALL, 0);
+  put_small_cu(builder, 12, 12, 4, 4, STYLE_SMALL, 0);
+  hold_last_beat(builder);
+  put_small_cu(builder, 0, 16, 4, 4, STYLE_SMALL, 0);
+  put_mode_cu(builder, 4, 16, 8, 4, ISP_NONE, mode66, 1);
+
+  // The 8x4 SP at (8,48) reads rec(16,47) from the 16x16 SP at (16,32)
+  put_dc_unit(builder, 0, 0, 16, 32, 16, BRIGHT_DC);
+  put_unit_flags(builder, 1, 0, 1, 0, 0, 0);
+  for (int i = 0; i < 4; i++)
+    put_small_cu(builder, 8 * (i % 2), 32 + 8 * (i / 2), 8, 8, STYLE_SMALL, 0);
+  put_small_cu(builder, 16, 32, 16, 16, STYLE_SMALL, 0);
+  put_small_cu(builder, 0, 48, 8, 4, STYLE_SMALL, 0);
+  put_mode_cu(builder, 8, 48, 8, 4, ISP_NONE, mode47, 1);
+
+  // The 8x8 SP at (8,8) reads rec(27,7) from the 8x8 SP at (24,0)
+  put_dc_unit(builder, 0, 0, 0, 0, 32, BRIGHT_DC);
+  put_unit_flags(builder, 1, 0, 1, 0, 0, 0);
+  for (int i = 0; i < 4; i++) {
+    put_small_cu(builder, 8 * i, 0, 8, 8, STYLE_SMALL, 0);
+  }
+  hold_last_beat(builder);
+  put_small_cu(builder, 0, 8, 8, 8, STYLE_SMALL, 0);
+  put_mode_cu(builder, 8, 8, 8, 8, ISP_NONE, mode19, 1);
+}
+
+// Candidates that read the above-left corner
+static const int corner_modes[CANDIDATES] = { 34, 27, 41, 22, 46, 30 };
+
+static void put_zero_unit(struct builder *builder, int ux, int uy, int left, int above,
+                          int above_left, int above_right)
+{
+  struct cu_header header = make_cu(0, 0, 8, 8, ISP_NONE);
+  for (int i = 0; i < CANDIDATES; i++)
+    header.mode[i] = corner_modes[i];
+  header.last = 1;
+  put_unit_flags(builder, ux, uy, left, above, above_left, above_right);
+  put_cu(builder, &header, STYLE_ZERO);
+}
+
+// Three units in a row, each held-over after the one before. In the first
+// row the middle unit has no available above line although its header sets
+// avail_above, so the third unit's above-left corner is not available. In
+// the second row the middle unit clears avail_above but takes the line from
+// the first unit's above-right read, so the third unit's corner is available.
+static void build_corner(struct builder *builder)
+{
+  builder->picture_width = 8;
+  for (int line = 0; line < LB_LINES; line++)
+    for (int x = 0; x < LB_WIDTH; x++)
+      builder->lb_init[line * LB_WIDTH + x] = (uint16_t)((13 * x + 101 * line) % 1024);
+
+  put_zero_unit(builder, 0, 1, 0, 0, 0, 0);
+  put_zero_unit(builder, 1, 1, 1, 1, 1, 1);
+  put_zero_unit(builder, 2, 1, 1, 1, 1, 1);
+
+  put_zero_unit(builder, 4, 1, 0, 0, 0, 1);
+  put_zero_unit(builder, 5, 1, 1, 0, 1, 1);
+  put_zero_unit(builder, 6, 1, 1, 1, 1, 1);
+}
+
+// A unit header ends the unit before it with error UNIT before any CU, and
+// the new unit is held-over. Its above-left corner comes from the ended
+// unit's above line: first with the above line available too, then with
+// only the corner available.
+static void build_unit_ended(struct builder *builder)
+{
+  builder->picture_width = 8;
+
+  put_unit_flags(builder, 0, 3, 0, 1, 0, 1);
+  put_unit_flags(builder, 1, 3, 1, 1, 1, 1);
+  put_mode_cu(builder, 0, 0, 16, 16, ISP_HORIZONTAL, corner_modes, 1);
+
+  put_unit_flags(builder, 4, 3, 0, 1, 0, 0);
+  put_unit_flags(builder, 5, 3, 1, 0, 1, 1);
+  put_mode_cu(builder, 0, 0, 16, 16, ISP_HORIZONTAL, corner_modes, 1);
+}
+
+// The top half of each unit in 16x4 CUs in coding-tree order, alternately
+// unsplit and split into four 4x4 SPs, so that 16x4 SPs at the left edge
+// follow 4x4 SPs. The second and third units have the left unit available.
+static void build_left_edge(struct builder *builder)
+{
+  builder->picture_width = 3;
+  builder->zero_percent = 10;
+  builder->extreme_percent = 0;
+  for (int ux = 0; ux < 3; ux++) {
+    put_unit_flags(builder, ux, 0, ux > 0, 0, 0, 0);
+    for (int i = 0; i < 32; i++) {
+      int x = 32 * (i / 16) + 16 * (i % 2);
+      int y = 4 * ((i % 16) / 2);
+      struct cu_header header = make_cu(x, y, 16, 4, i % 2 ? ISP_VERTICAL : ISP_NONE);
+      random_modes(&builder->rng, header.mode, 0);
+      random_types(&builder->rng, &header);
+      header.last = i == 31;
+      put_cu(builder, &header, STYLE_MIXED);
+    }
+  }
+}
+
 static void put_dropped_cu(struct builder *builder, struct cu_header header)
 {
   random_types(&builder->rng, &header);
@@ -768,7 +939,24 @@ static const struct case_def cases[] = {
     "below them from the CU just before" },
   { "angles",    0xA001, 0, build_angles,
     "Four units of a 2-unit-wide picture from row 1 below noise, 16x4 CUs in raster order "
-    "and 4x16 CUs column by column, each negative angle leading with its nearest modes" }
+    "and 4x16 CUs column by column, each negative angle leading with its nearest modes" },
+  { "late_reference", 0xC001, 0, build_late_reference,
+    "Three pairs of a bright unit (0,0) and a held-over unit (1,0), in which an SP reads "
+    "a reference sample from the SP two places before it; the bench holds back the last "
+    "coefficient beat of that SP in the first and third pairs" },
+  { "corner",    0xD001, 0, build_corner,
+    "Units (0,1) to (2,1) and (4,1) to (6,1) of one 8x8 CU each, zero coefficients, the "
+    "second and third of each row held-over, the line buffer holding (13 x + 101 l) mod "
+    "1024; the above-left corner of the third unit is unavailable in the first row and "
+    "available in the second" },
+  { "unit_ended", 0xE001, 0, build_unit_ended,
+    "Units (0,3) and (4,3) each ended with error UNIT before any CU by a held-over unit "
+    "header, (1,3) and (5,3), with one 16x16 CU split horizontally that reads the "
+    "above-left corner" },
+  { "left_edge", 0xF001, 0, build_left_edge,
+    "Units (0,0) (1,0) (2,0), the top half of each in 16x4 CUs in coding-tree order, "
+    "alternately unsplit and split into four 4x4 SPs, the left unit available for the "
+    "second and third" }
 };
 
 const int case_count = (int)(sizeof cases / sizeof cases[0]);
@@ -801,6 +989,11 @@ static const char *case_shortfall(const char *name, const struct model *model)
       return "error flags";
     if (stats->units_aborted != 1 || stats->cus_short != 2)
       return "aborted unit or short CUs";
+    return NULL;
+  }
+  if (!strcmp(name, "unit_ended")) {
+    if (model->error != ERR_UNIT || stats->units_aborted != 2)
+      return "two units ended by error UNIT";
     return NULL;
   }
   if (model->error)
@@ -845,12 +1038,17 @@ static void build_case(const struct case_def *def, uint64_t seed, struct builder
   def->build(builder);
 }
 
-static void run_case(const struct builder *builder, struct model *model,
+// Records for each held beat the sample beats sent before it
+static void run_case(struct builder *builder, struct model *model,
                      struct model_output *output)
 {
   model_init(model, builder->lb_init, output);
-  for (size_t i = 0; i < builder->stream.count; i++)
+  for (size_t i = 0; i < builder->stream.count; i++) {
+    for (int h = 0; output && h < builder->hold_count; h++)
+      if (builder->hold_beat[h] == i)
+        builder->hold_owed[h] = output->samples.count;
     model_feed(model, &builder->stream.item[i]);
+  }
 }
 
 static int write_info(const char *dir, const struct case_def *def, uint64_t seed,
@@ -890,6 +1088,9 @@ static int write_info(const char *dir, const struct case_def *def, uint64_t seed
   fprintf(file, "line-buffer reads    %zu commands\n", output->lb_reads.count);
   fprintf(file, "line-buffer writes   %zu beats\n", output->lb_writes.count);
   fprintf(file, "ERROR UNITS CUS      0x%02x %u %u\n", model->error, model->units, model->cus);
+  for (int h = 0; h < builder->hold_count; h++)
+    fprintf(file, "held beat            %zu, after sample beat %zu\n", builder->hold_beat[h],
+            builder->hold_owed[h]);
 
   fprintf(file, "CU shapes (W x H: count)\n");
   for (int w = 0; w < 4; w++) {
@@ -929,6 +1130,15 @@ static int write_case(const char *outdir, const struct case_def *def, uint64_t s
   ok &= write_hex_file(dir, "lbrd.hex", output->lb_reads.item, output->lb_reads.count, DIGITS_LB);
   ok &= write_hex_file(dir, "lbwr.hex", output->lb_writes.item, output->lb_writes.count, DIGITS_LB);
   ok &= write_hex_file(dir, "regs.hex", regs, 3, DIGITS_REG);
+  if (builder->hold_count > 0) {
+    beat_t holds[MAX_HOLDS];
+    for (int h = 0; h < builder->hold_count; h++) {
+      beat_clear(&holds[h]);
+      beat_set(&holds[h], 0, 32, (uint32_t)builder->hold_beat[h]);
+      beat_set(&holds[h], 32, 32, (uint32_t)builder->hold_owed[h]);
+    }
+    ok &= write_hex_file(dir, "hold.hex", holds, (size_t)builder->hold_count, DIGITS_HOLD);
+  }
   ok &= write_info(dir, def, seed, builder, model, output);
   return ok;
 }

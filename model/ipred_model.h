@@ -300,6 +300,7 @@ void model_output_free(struct model_output *output);
 #define DIGITS_LB      20
 #define DIGITS_LBINIT  3
 #define DIGITS_REG     8
+#define DIGITS_HOLD    16
 
 extern const char *const generated_note;
 
