@@ -466,6 +466,51 @@ module ipred_tb;
     $display("[%0.3f ns] case %s passed: %s", $realtime, name, case_state());
   endtask
 
+  // Held beats of a case, each with the sample beats sent before it
+  int hold_beat [$];
+  int hold_owed [$];
+
+  task automatic load_holds(input string name);
+    int count;
+
+    load_hex(case_file(name, "hold.hex"), 64, 16, count);
+    hold_beat.delete();
+    hold_owed.delete();
+    for (int i = 0; i < count; i++) begin
+      hold_beat.push_back(int'(hex_low[i + 1][31:0]));
+      hold_owed.push_back(int'(hex_low[i + 1][63:32]));
+    end
+  endtask
+
+  // Each held beat waits until the block has sent every sample beat before
+  // it, then the source goes on at its rate
+  task automatic release_holds(input string name);
+    foreach (hold_beat[i]) begin
+      u_coef.hold_at = hold_beat[i];
+      while (u_coef.accepted != hold_beat[i] || u_sink.received < hold_owed[i]) begin
+        @(posedge clk);
+      end
+      $display("[%0.3f ns] case %s: coefficient beat %0d released after %0d sample beats",
+               $realtime, name, hold_beat[i], u_sink.received);
+      u_coef.hold_at = -1;
+    end
+  endtask
+
+  task automatic run_held_case(input string name, input string traffic);
+    set_traffic(traffic);
+    load_case(name);
+    load_holds(name);
+    fork
+      release_holds(name);
+    join_none
+    start_case();
+    finish_case(name, '0);
+    if (u_coef.hold_at >= 0) begin
+      fail($sformatf("case %s: coefficient beat %0d was never released", name,
+                     u_coef.hold_at));
+    end
+  endtask
+
   task automatic run_case(input string name, input string traffic);
     set_traffic(traffic);
     load_case(name);
@@ -836,6 +881,11 @@ module ipred_tb;
     if (!u_lb.stall_done) begin
       fail("lbstall: no write-back came to stall");
     end
+
+    odd_delay();
+    pulse_core_reset("between cases");
+    u_lb.stall_cycles = 0;
+    run_held_case("late_reference", "fast");
   endtask
 
   // ==========================================================================

@@ -25,6 +25,7 @@ module ipred_tb_coef_source
   logic [159:0] queue [$];
 
   int           gap_percent  = 0;
+  int           hold_at      = -1;
   int           accepted     = 0;
   int           unit_headers = 0;
   int           first_cycle  = -1;
@@ -45,7 +46,8 @@ module ipred_tb_coef_source
     beat_count = count;
   endtask
 
-  // Queue the whole case from its first beat
+  // Queue the whole case from its first beat. A set hold_at keeps the beat
+  // of that index back until the test clears it.
   task automatic start();
     queue.delete();
     accepted     = 0;
@@ -92,7 +94,7 @@ module ipred_tb_coef_source
       end
 
       if (!coef_valid || coef_ready === 1'b1) begin
-        if (queue.size() > 0 && !chance(gap_percent)) begin
+        if (queue.size() > 0 && accepted != hold_at && !chance(gap_percent)) begin
           coef_valid <= 1'b1;
           coef_data  <= queue[0];
         end else begin
