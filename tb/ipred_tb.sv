@@ -556,6 +556,16 @@ module ipred_tb;
     end
   endtask
 
+  // The 4x16 SPs, then 16x4 SPs at the left unit edge after 4x4 SPs, which
+  // must also meet the loop bound
+  task automatic test_vertical();
+    test_throughput("vertical", "vertical_unit_cycles");
+
+    odd_delay();
+    pulse_core_reset("between cases");
+    run_case("left_edge", "fast");
+  endtask
+
   // ==========================================================================
   // Cycles by CU shape
   // ==========================================================================
@@ -680,10 +690,15 @@ module ipred_tb;
 
     start_case();
     finish_case("malformed", 32'h1 << ERROR_LB);
+
+    odd_delay();
+    pulse_core_reset("between cases");
+    run_case("unit_ended", "gentle");
   endtask
 
   // Modes with the output stalled once, a third of the way in, then the
-  // negative angles and the neighbours below, each after a core reset
+  // negative angles, the neighbours below and the above-left corner of
+  // held-over units, each after a core reset
   task automatic test_modes();
     power_on_reset();
     enable_block();
@@ -704,6 +719,10 @@ module ipred_tb;
     odd_delay();
     pulse_core_reset("between cases");
     run_case("neighbours", "gentle");
+
+    odd_delay();
+    pulse_core_reset("between cases");
+    run_case("corner", "gentle");
   endtask
 
   // ==========================================================================
@@ -1483,7 +1502,7 @@ module ipred_tb;
 
     case (test_name)
       "workload":   test_throughput("workload", "isp_unit_cycles");
-      "vertical":   test_throughput("vertical", "vertical_unit_cycles");
+      "vertical":   test_vertical();
       "shapes":     test_shapes();
       "random":     test_random();
       "edges":      test_case("edges", "random");
