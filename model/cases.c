@@ -53,18 +53,6 @@ static void put(struct builder *builder, beat_t beat)
   beat_list_push(&builder->stream, &beat);
 }
 
-static void put_unit(struct builder *builder, int ux, int uy)
-{
-  struct unit_header header;
-  header.ux = ux;
-  header.uy = uy;
-  header.left = ux > 0;
-  header.above = uy > 0;
-  header.above_left = ux > 0 && uy > 0;
-  header.above_right = uy > 0 && ux + 1 < builder->picture_width;
-  put(builder, unit_header_pack(&header));
-}
-
 static void put_unit_flags(struct builder *builder, int ux, int uy, int left, int above,
                            int above_left, int above_right)
 {
@@ -76,6 +64,12 @@ static void put_unit_flags(struct builder *builder, int ux, int uy, int left, in
   header.above_left = above_left;
   header.above_right = above_right;
   put(builder, unit_header_pack(&header));
+}
+
+static void put_unit(struct builder *builder, int ux, int uy)
+{
+  put_unit_flags(builder, ux, uy, ux > 0, uy > 0, ux > 0 && uy > 0,
+                 uy > 0 && ux + 1 < builder->picture_width);
 }
 
 // The bench holds the last beat put so far until the block has sent every
