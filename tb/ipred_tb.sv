@@ -466,6 +466,51 @@ module ipred_tb;
     $display("[%0.3f ns] case %s passed: %s", $realtime, name, case_state());
   endtask
 
+  // Held beats of a case, each with the sample beats sent before it
+  int hold_beat [$];
+  int hold_owed [$];
+
+  task automatic load_holds(input string name);
+    int count;
+
+    load_hex(case_file(name, "hold.hex"), 64, 16, count);
+    hold_beat.delete();
+    hold_owed.delete();
+    for (int i = 0; i < count; i++) begin
+      hold_beat.push_back(int'(hex_low[i + 1][31:0]));
+      hold_owed.push_back(int'(hex_low[i + 1][63:32]));
+    end
+  endtask
+
+  // Each held beat waits until the block has sent every sample beat before
+  // it, then the source goes on at its rate
+  task automatic release_holds(input string name);
+    foreach (hold_beat[i]) begin
+      u_coef.hold_at = hold_beat[i];
+      while (u_coef.accepted != hold_beat[i] || u_sink.received < hold_owed[i]) begin
+        @(posedge clk);
+      end
+      $display("[%0.3f ns] case %s: coefficient beat %0d released after %0d sample beats",
+               $realtime, name, hold_beat[i], u_sink.received);
+      u_coef.hold_at = -1;
+    end
+  endtask
+
+  task automatic run_held_case(input string name, input string traffic);
+    set_traffic(traffic);
+    load_case(name);
+    load_holds(name);
+    fork
+      release_holds(name);
+    join_none
+    start_case();
+    finish_case(name, '0);
+    if (u_coef.hold_at >= 0) begin
+      fail($sformatf("case %s: coefficient beat %0d was never released", name,
+                     u_coef.hold_at));
+    end
+  endtask
+
   task automatic run_case(input string name, input string traffic);
     set_traffic(traffic);
     load_case(name);
@@ -509,6 +554,16 @@ module ipred_tb;
       fail($sformatf("case %s: %0d cycles a CU, over the bound of %0d", name, unit_cycles,
                      bound));
     end
+  endtask
+
+  // The 4x16 SPs, then 16x4 SPs at the left unit edge after 4x4 SPs, which
+  // must also meet the loop bound
+  task automatic test_vertical();
+    test_throughput("vertical", "vertical_unit_cycles");
+
+    odd_delay();
+    pulse_core_reset("between cases");
+    run_case("left_edge", "fast");
   endtask
 
   // ==========================================================================
@@ -635,10 +690,15 @@ module ipred_tb;
 
     start_case();
     finish_case("malformed", 32'h1 << ERROR_LB);
+
+    odd_delay();
+    pulse_core_reset("between cases");
+    run_case("unit_ended", "gentle");
   endtask
 
   // Modes with the output stalled once, a third of the way in, then the
-  // negative angles and the neighbours below, each after a core reset
+  // negative angles, the neighbours below and the above-left corner of
+  // held-over units, each after a core reset
   task automatic test_modes();
     power_on_reset();
     enable_block();
@@ -659,6 +719,10 @@ module ipred_tb;
     odd_delay();
     pulse_core_reset("between cases");
     run_case("neighbours", "gentle");
+
+    odd_delay();
+    pulse_core_reset("between cases");
+    run_case("corner", "gentle");
   endtask
 
   // ==========================================================================
@@ -836,6 +900,11 @@ module ipred_tb;
     if (!u_lb.stall_done) begin
       fail("lbstall: no write-back came to stall");
     end
+
+    odd_delay();
+    pulse_core_reset("between cases");
+    u_lb.stall_cycles = 0;
+    run_held_case("late_reference", "fast");
   endtask
 
   // ==========================================================================
@@ -1433,7 +1502,7 @@ module ipred_tb;
 
     case (test_name)
       "workload":   test_throughput("workload", "isp_unit_cycles");
-      "vertical":   test_throughput("vertical", "vertical_unit_cycles");
+      "vertical":   test_vertical();
       "shapes":     test_shapes();
       "random":     test_random();
       "edges":      test_case("edges", "random");
