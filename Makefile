@@ -318,9 +318,11 @@ SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_O
 early: $(BUILD)/global_place.odb
 	$(SIGNOFF_RUN) --early $(BUILD)/global_place.def
 
-# Supply feed points under the top's bumps, for the IR drop check
-power_sources: $(BUILD)/floorplan.odb
-	SOURCES_DEF=$(BUILD)/floorplan.def SOURCES_OUT=signoff/ipred.power.toml \
+# Supply feed points under the top's bumps, for the IR drop check, from the
+# routed outline
+SOURCES_DEF ?= $(BUILD)/final.def
+power_sources: $(SOURCES_DEF)
+	SOURCES_DEF=$(SOURCES_DEF) SOURCES_OUT=signoff/ipred.power.toml \
 	  openroad -exit -no_splash scripts/power_sources.tcl > $(BUILD)/power_sources.log 2>&1 \
 	  || (tail -5 $(BUILD)/power_sources.log; exit 1)
 	@grep -h '^power_sources' $(BUILD)/power_sources.log
@@ -509,7 +511,8 @@ mutant_proofs: $(MUTANT_COPIES)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The sign-off command in full on the routed design, then the project's own
+# The feed points of the IR check from the routed outline, then the
+# sign-off command in full on the routed design, then the project's own
 # checks of what it does not measure, on the same design, and the runs that
 # show each of them failing on a damaged input. Misses of the command that
 # signoff/pending lists leave its verdict OPEN. Every step runs, and the
@@ -526,6 +529,15 @@ OWN_CHECKS := scan_shift reset_x reset_x_netlist clock_report shapes_cycles fill
               reset_x_fault clock_report_fault filled_tracks_fault
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	@failed=0; \
+	echo "=== power_sources"; \
+	$(MAKE) --no-print-directory power_sources SOURCES_DEF=$(BUILD)/final.def \
+	  || { failed=$$((failed + 1)); echo "=== power_sources failed"; }; \
+	git diff --quiet HEAD -- signoff/ipred.power.toml 2> /dev/null; \
+	case $$? in \
+	  0) echo "power_sources: signoff/ipred.power.toml is as committed";; \
+	  1) echo "power_sources: signoff/ipred.power.toml differs from the committed file";; \
+	  *) echo "power_sources: signoff/ipred.power.toml not compared, no commit to compare with";; \
+	esac; \
 	echo "=== signoff"; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) $(if $(SIGNOFF_RECORD),--record) \
 	  signoff/ipred.toml \

@@ -5,16 +5,21 @@
 
 # Run in OpenROAD with SOURCES_DEF (a stage's DEF), SOURCES_OUT and
 # PLATFORM_DIR set. The top feeds the block from bumps of 16 um on a 50 um
-# checkerboard, VDD and VSS alternating, the first at (25, 25) um. Each
-# bump becomes feed points on the M9 straps of its net under it, one at its
-# centre line and one at each of its edges. A bump whose pad reaches over
-# the block's edge feeds the straps under the part inside, so the edge
-# rows and columns count wherever the pad overlaps the die, not only where
-# its centre lies inside. The output is a TOML file that the sign-off
-# configuration includes.
+# checkerboard, VDD and VSS alternating, the first VDD bump at (25, 25) um.
+# Each bump becomes feed points on the M9 straps of its net under it, one
+# at its centre line and one at each of its edges. A bump whose pad
+# reaches over the block's edge feeds the straps under the part inside, so
+# the edge rows and columns count wherever the pad overlaps the die, not
+# only where its centre lies inside. The output is a TOML file that the
+# sign-off configuration includes.
+#
+# SOURCES_SHIFT_X and SOURCES_SHIFT_Y move the grid against the block (um,
+# default 0), and SOURCES_SWAP=1 exchanges VDD and VSS, so that other
+# placements of the block under the bumps can be judged.
 
 set here [file dirname [info script]]
 source [file join $here .. flow settings views.tcl]
+source [file join $here check_procs.tcl]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -30,7 +35,15 @@ set die_h [expr {double([$die yMax]) / $dbu}]
 
 set bump_pitch 50.0
 set bump_size  16.0
-set first      25.0
+set shift_x    [expr {double([setting SOURCES_SHIFT_X 0])}]
+set shift_y    [expr {double([setting SOURCES_SHIFT_Y 0])}]
+set swap       [setting SOURCES_SWAP 0]
+if {$swap ni {0 1}} {
+  error "power_sources: SOURCES_SWAP is $swap, not 0 or 1"
+}
+set first_x    [expr {25.0 + $shift_x}]
+set first_y    [expr {25.0 + $shift_y}]
+set reach      [expr {$bump_size / 2}]
 
 # Centres of the M9 straps of each net
 foreach net {VDD VSS} {
@@ -48,14 +61,18 @@ foreach net {VDD VSS} {
   }
 }
 
+# Bump indices from the first column and row whose pads reach the die. A
+# bump's net follows its indices from the first VDD bump, so a shift keeps
+# the checkerboard.
+set column_lo [expr {int(floor((-$reach - $first_x) / $bump_pitch)) + 1}]
+set row_lo    [expr {int(floor((-$reach - $first_y) / $bump_pitch)) + 1}]
 set points(VDD) {}
 set points(VSS) {}
-set column 0
-set reach [expr {$bump_size / 2}]
-for {set x $first} {$x - $reach < $die_w} {set x [expr {$x + $bump_pitch}]} {
-  set row 0
-  for {set y $first} {$y - $reach < $die_h} {set y [expr {$y + $bump_pitch}]} {
-    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+for {set column $column_lo} {$first_x + $column * $bump_pitch - $reach < $die_w} {incr column} {
+  set x [expr {$first_x + $column * $bump_pitch}]
+  for {set row $row_lo} {$first_y + $row * $bump_pitch - $reach < $die_h} {incr row} {
+    set y [expr {$first_y + $row * $bump_pitch}]
+    set net [expr {($column + $row + $swap) % 2 == 0 ? "VDD" : "VSS"}]
     foreach strap $straps($net) {
       if {abs($strap - $x) > $reach} {
         continue
@@ -68,9 +85,7 @@ for {set x $first} {$x - $reach < $die_w} {set x [expr {$x + $bump_pitch}]} {
         }
       }
     }
-    incr row
   }
-  incr column
 }
 
 set out [open $::env(SOURCES_OUT) w]
@@ -79,8 +94,10 @@ puts $out "# [file tail $::env(SOURCES_OUT)]"
 puts $out "# Supply feed points, written by scripts/power_sources.tcl"
 puts $out "# =============================================================================="
 puts $out ""
-puts $out "# Generated from the floorplan's M9 straps; make power_sources writes it anew"
-puts $out "# when the outline or the grid changes."
+set vdd_bump [format {(%.3f, %.3f)} [expr {$first_x + $swap * $bump_pitch}] $first_y]
+puts $out "# Generated from the M9 straps of [file tail $::env(SOURCES_DEF)], for bumps of $bump_size um"
+puts $out "# on a $bump_pitch um checkerboard with a VDD bump at $vdd_bump um."
+puts $out "# make signoff writes it anew before each run."
 puts $out ""
 puts $out "\[power\]"
 foreach net {VDD VSS} {
