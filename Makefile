@@ -16,7 +16,8 @@ export PLATFORM_DIR
 .PHONY: model model_selftest cases cases_check lanes_cycles shapes_cycles transform_trace all synth floorplan global_place slice_place detail_place picture \
         clock_tree global_route detail_route eco eco_bus gds views \
         slice_report check_floorplan equiv early signoff_quick ci check_tests \
-        check_tests_slices mutant_proofs tools_check power_sources clock_report clock_report_fault filled_tracks filled_tracks_fault sim_checks signoff clean FORCE
+        check_tests_slices mutant_proofs tools_check power_sources clock_report clock_report_fault filled_tracks filled_tracks_fault \
+        abstract_check abstract_check_fault sim_checks signoff clean FORCE
 
 all: detail_place picture slice_report
 
@@ -237,8 +238,10 @@ $(BUILD)/final.def: $(BUILD)/eco_bus.odb
 	cp $(BUILD)/eco_bus.def $@
 
 # Hand-off views: netlist, LEF, SDC and SPEF with the reserved tracks open,
-# and Liberty with them filled, at each corner
-VIEWS := $(foreach corner,slow fast,$(BUILD)/views/ipred_$(corner).lib $(BUILD)/views/ipred_$(corner).spef)
+# and Liberty with them filled, at each corner. The abstract is checked
+# for open reserved tracks each time the views are made.
+VIEWS := $(foreach corner,slow fast,$(BUILD)/views/ipred_$(corner).lib $(BUILD)/views/ipred_$(corner).spef) \
+         $(BUILD)/views/ipred.lef
 VIEW_INPUTS := $(BUILD)/eco_bus.odb flow/views.tcl flow/frame_store_bus.tcl $(LAYOUT_HOOKS)
 define view_run
 @mkdir -p $(@D)
@@ -250,7 +253,10 @@ $(BUILD)/views/ipred_%.lib: $(VIEW_INPUTS)
 	$(call view_run,$*,lib)
 $(BUILD)/views/ipred_%.spef: $(VIEW_INPUTS)
 	$(call view_run,$*,spef)
-views: $(VIEWS)
+$(BUILD)/views/ipred.lef: $(VIEW_INPUTS)
+	$(call view_run,slow,abstract)
+	@grep -h '^abstract' $(BUILD)/views_slow_abstract.log
+views: $(VIEWS) abstract_check
 
 # GDS merge in KLayout, whose technology file names the LEFs relative to the
 # DEF's folder. The fakeram macros have abstracts alone and stay empty.
@@ -462,6 +468,41 @@ filled_tracks_fault: $(FILL_DEF)
 	@test $$(cat $(FILL_BUILD)/no_reserved.status) -ne 0 && \
 	  grep -q '^FAIL reserved M7 tracks found: 0' $(FILL_BUILD)/no_reserved.log
 
+# Reserved M7 tracks left open by the abstract
+ABSTRACT_LEF   ?= $(BUILD)/views/ipred.lef
+ABSTRACT_BUILD := $(CHECKS_BUILD)/abstract
+
+# One abstract: $(call abstract_run,NAME,LEF)
+define abstract_run
+@mkdir -p $(ABSTRACT_BUILD)
+ABSTRACT_LEF=$(2) openroad -exit -no_splash scripts/check_abstract.tcl > $(ABSTRACT_BUILD)/$(1).log 2>&1; \
+  status=$$?; echo "$(1): exit $$status"; grep -h '^PASS\|^FAIL\|^  \|Error' $(ABSTRACT_BUILD)/$(1).log; \
+  echo $$status > $(ABSTRACT_BUILD)/$(1).status
+endef
+
+abstract_check: $(ABSTRACT_LEF)
+	$(call abstract_run,delivered,$(ABSTRACT_LEF))
+	@test $$(cat $(ABSTRACT_BUILD)/delivered.status) -eq 0
+
+# An abstract written from the routed database as it stands keeps every
+# reserved track's obstruction and must fail on all of them. The delivered
+# abstract with one M7 obstruction added over the third reserved track must
+# fail on that track alone.
+abstract_check_fault: $(BUILD)/eco_bus.odb $(ABSTRACT_LEF)
+	@mkdir -p $(ABSTRACT_BUILD)
+	LAYOUT_FROM=$(BUILD)/eco_bus.odb ABSTRACT_OUT=$(ABSTRACT_BUILD)/kept.lef \
+	  $(LAYOUT_RUN) tests/cases/checks/abstract_kept.tcl > $(ABSTRACT_BUILD)/kept_write.log 2>&1 \
+	  || (tail -20 $(ABSTRACT_BUILD)/kept_write.log; exit 1)
+	$(call abstract_run,kept,$(ABSTRACT_BUILD)/kept.lef)
+	awk '{ print } /^  OBS/ && !done { print "    LAYER M7 ;"; print "      RECT 0.384 80 0.416 81 ;"; done = 1 }' \
+	  $(ABSTRACT_LEF) > $(ABSTRACT_BUILD)/one_track.lef
+	$(call abstract_run,one_track,$(ABSTRACT_BUILD)/one_track.lef)
+	@test $$(cat $(ABSTRACT_BUILD)/kept.status) -ne 0 && \
+	  grep -q '^FAIL reserved M7 tracks left open: 0 of ' $(ABSTRACT_BUILD)/kept.log
+	@test $$(cat $(ABSTRACT_BUILD)/one_track.status) -ne 0 && \
+	  grep -q '^FAIL reserved M7 tracks left open: 1451 of 1452' $(ABSTRACT_BUILD)/one_track.log && \
+	  grep -q '^  track at x = 0.400 um blocked' $(ABSTRACT_BUILD)/one_track.log
+
 # The simulations on the placed design, quick enough for CI
 SIM_CHECKS := SCAN_DEF=$(BUILD)/global_place.def SCAN_CHAINS=$(BUILD)/scan_chains.txt
 sim_checks: $(BUILD)/global_place.odb
@@ -512,11 +553,11 @@ mutant_proofs: $(MUTANT_COPIES)
 # ----------------------------------------------------------------------------
 
 # The feed points of the IR check from the routed outline, then the
-# sign-off command in full on the routed design, then the project's own
-# checks of what it does not measure, on the same design, and the runs that
-# show each of them failing on a damaged input. Misses of the command that
-# signoff/pending lists leave its verdict OPEN. Every step runs, and the
-# target fails when any of them fails.
+# sign-off command in full on the routed design, then the hand-off views and
+# the project's own checks of what it does not measure, on the same design,
+# and the runs that show each of them failing on a damaged input. Misses of
+# the command that signoff/pending lists leave its verdict OPEN. Every step
+# runs, and the target fails when any of them fails.
 SIGNOFF_JOBS ?= 3
 
 # The clock report reads the sign-off's extraction of each corner, since
@@ -525,8 +566,8 @@ SIGNOFF_JOBS ?= 3
 SIGNOFF_DIR  := $(or $(SIGNOFF_OUT),build/signoff/ipred)
 SIGNOFF_SPEF := CLOCK_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef CLOCK_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef
 SIGNOFF_RECORD ?=
-OWN_CHECKS := scan_shift reset_x reset_x_netlist clock_report shapes_cycles filled_tracks scan_shift_fault \
-              reset_x_fault clock_report_fault filled_tracks_fault
+OWN_CHECKS := views scan_shift reset_x reset_x_netlist clock_report shapes_cycles filled_tracks scan_shift_fault \
+              reset_x_fault clock_report_fault filled_tracks_fault abstract_check_fault
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	@failed=0; \
 	echo "=== power_sources"; \

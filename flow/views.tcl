@@ -21,7 +21,7 @@ file mkdir $views
 set_drive 0 [all_inputs]
 
 # ----------------------------------------------------------------------------
-# Parasitics, netlist, abstract and constraints, tracks open
+# Parasitics, netlist and constraints, tracks open
 # ----------------------------------------------------------------------------
 
 if {$view eq "spef"} {
@@ -29,9 +29,39 @@ if {$view eq "spef"} {
   write_spef $views/ipred_$corner.spef
   if {$corner eq "slow"} {
     write_verilog $views/ipred.v
-    write_abstract_lef $views/ipred.lef
     write_sdc $views/ipred_func.sdc
   }
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Abstract, tracks open
+# ----------------------------------------------------------------------------
+
+# The obstructions on the reserved tracks stay in the database, because the
+# bus stage and the Liberty views find the tracks from them, but the
+# abstract writer would copy them into OBS. They are removed here, in a run
+# that saves nothing else. The shapes are written as drawn, because any
+# merging joins the block's M7 shapes on the free tracks across the
+# reserved track between them. On a rebuild of R37's layout, a bloat
+# factor of 1 left 215 of the 1,452 reserved tracks open, and 5 left 12.
+if {$view eq "abstract"} {
+  set block  [ord::get_db_block]
+  set m7     [[ord::get_db_tech] findLayer M7]
+  set tracks [reserved_track_centres]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7 && ([$box xMin] + [$box xMax]) / 2 in $tracks} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  if {$removed == 0} {
+    error "views: no reserved M7 track found"
+  }
+  puts "abstract: $removed reserved M7 track obstructions left out"
+  write_abstract_lef -bloat_factor 0 $views/ipred.lef
   exit
 }
 
