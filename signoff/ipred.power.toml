@@ -3,8 +3,9 @@
 # Supply feed points, written by scripts/power_sources.tcl
 # ==============================================================================
 
-# Generated from the floorplan's M9 straps; make power_sources writes it anew
-# when the outline or the grid changes.
+# Generated from the M9 straps of final.def, for bumps of 16.0 um
+# on a 50.0 um checkerboard with a VDD bump at (25.000, 25.000) um.
+# make signoff writes it anew before each run.
 
 [power]
 sources.VDD = [
@@ -147,37 +148,37 @@ sources.VDD = [
   ["M9", 82.980, 75.000],
   ["M9", 82.980, 83.000],
   ["M9", 67.380, 167.000],
-  ["M9", 67.380, 172.260],
+  ["M9", 67.380, 174.150],
   ["M9", 68.420, 167.000],
-  ["M9", 68.420, 172.260],
+  ["M9", 68.420, 174.150],
   ["M9", 69.460, 167.000],
-  ["M9", 69.460, 172.260],
+  ["M9", 69.460, 174.150],
   ["M9", 70.500, 167.000],
-  ["M9", 70.500, 172.260],
+  ["M9", 70.500, 174.150],
   ["M9", 71.540, 167.000],
-  ["M9", 71.540, 172.260],
+  ["M9", 71.540, 174.150],
   ["M9", 72.580, 167.000],
-  ["M9", 72.580, 172.260],
+  ["M9", 72.580, 174.150],
   ["M9", 73.620, 167.000],
-  ["M9", 73.620, 172.260],
+  ["M9", 73.620, 174.150],
   ["M9", 74.660, 167.000],
-  ["M9", 74.660, 172.260],
+  ["M9", 74.660, 174.150],
   ["M9", 75.700, 167.000],
-  ["M9", 75.700, 172.260],
+  ["M9", 75.700, 174.150],
   ["M9", 76.740, 167.000],
-  ["M9", 76.740, 172.260],
+  ["M9", 76.740, 174.150],
   ["M9", 77.780, 167.000],
-  ["M9", 77.780, 172.260],
+  ["M9", 77.780, 174.150],
   ["M9", 78.820, 167.000],
-  ["M9", 78.820, 172.260],
+  ["M9", 78.820, 174.150],
   ["M9", 79.860, 167.000],
-  ["M9", 79.860, 172.260],
+  ["M9", 79.860, 174.150],
   ["M9", 80.900, 167.000],
-  ["M9", 80.900, 172.260],
+  ["M9", 80.900, 174.150],
   ["M9", 81.940, 167.000],
-  ["M9", 81.940, 172.260],
+  ["M9", 81.940, 174.150],
   ["M9", 82.980, 167.000],
-  ["M9", 82.980, 172.260],
+  ["M9", 82.980, 174.150],
   ["M9", 117.300, 17.000],
   ["M9", 117.300, 25.000],
   ["M9", 117.300, 33.000],
@@ -323,37 +324,37 @@ sources.VDD = [
   ["M9", 182.820, 75.000],
   ["M9", 182.820, 83.000],
   ["M9", 167.220, 167.000],
-  ["M9", 167.220, 172.260],
+  ["M9", 167.220, 174.150],
   ["M9", 168.260, 167.000],
-  ["M9", 168.260, 172.260],
+  ["M9", 168.260, 174.150],
   ["M9", 169.300, 167.000],
-  ["M9", 169.300, 172.260],
+  ["M9", 169.300, 174.150],
   ["M9", 170.340, 167.000],
-  ["M9", 170.340, 172.260],
+  ["M9", 170.340, 174.150],
   ["M9", 171.380, 167.000],
-  ["M9", 171.380, 172.260],
+  ["M9", 171.380, 174.150],
   ["M9", 172.420, 167.000],
-  ["M9", 172.420, 172.260],
+  ["M9", 172.420, 174.150],
   ["M9", 173.460, 167.000],
-  ["M9", 173.460, 172.260],
+  ["M9", 173.460, 174.150],
   ["M9", 174.500, 167.000],
-  ["M9", 174.500, 172.260],
+  ["M9", 174.500, 174.150],
   ["M9", 175.540, 167.000],
-  ["M9", 175.540, 172.260],
+  ["M9", 175.540, 174.150],
   ["M9", 176.580, 167.000],
-  ["M9", 176.580, 172.260],
+  ["M9", 176.580, 174.150],
   ["M9", 177.620, 167.000],
-  ["M9", 177.620, 172.260],
+  ["M9", 177.620, 174.150],
   ["M9", 178.660, 167.000],
-  ["M9", 178.660, 172.260],
+  ["M9", 178.660, 174.150],
   ["M9", 179.700, 167.000],
-  ["M9", 179.700, 172.260],
+  ["M9", 179.700, 174.150],
   ["M9", 180.740, 167.000],
-  ["M9", 180.740, 172.260],
+  ["M9", 180.740, 174.150],
   ["M9", 181.780, 167.000],
-  ["M9", 181.780, 172.260],
+  ["M9", 181.780, 174.150],
   ["M9", 182.820, 167.000],
-  ["M9", 182.820, 172.260],
+  ["M9", 182.820, 174.150],
   ["M9", 217.140, 17.000],
   ["M9", 217.140, 25.000],
   ["M9", 217.140, 33.000],
@@ -474,22 +475,37 @@ sources.VDD = [
   ["M9", 274.340, 67.000],
   ["M9", 274.340, 75.000],
   ["M9", 274.340, 83.000],
+  ["M9", 275.380, 67.000],
+  ["M9", 275.380, 75.000],
+  ["M9", 275.380, 83.000],
+  ["M9", 276.420, 67.000],
+  ["M9", 276.420, 75.000],
+  ["M9", 276.420, 83.000],
+  ["M9", 277.460, 67.000],
+  ["M9", 277.460, 75.000],
+  ["M9", 277.460, 83.000],
   ["M9", 267.060, 167.000],
-  ["M9", 267.060, 172.260],
+  ["M9", 267.060, 174.150],
   ["M9", 268.100, 167.000],
-  ["M9", 268.100, 172.260],
+  ["M9", 268.100, 174.150],
   ["M9", 269.140, 167.000],
-  ["M9", 269.140, 172.260],
+  ["M9", 269.140, 174.150],
   ["M9", 270.180, 167.000],
-  ["M9", 270.180, 172.260],
+  ["M9", 270.180, 174.150],
   ["M9", 271.220, 167.000],
-  ["M9", 271.220, 172.260],
+  ["M9", 271.220, 174.150],
   ["M9", 272.260, 167.000],
-  ["M9", 272.260, 172.260],
+  ["M9", 272.260, 174.150],
   ["M9", 273.300, 167.000],
-  ["M9", 273.300, 172.260],
+  ["M9", 273.300, 174.150],
   ["M9", 274.340, 167.000],
-  ["M9", 274.340, 172.260],
+  ["M9", 274.340, 174.150],
+  ["M9", 275.380, 167.000],
+  ["M9", 275.380, 174.150],
+  ["M9", 276.420, 167.000],
+  ["M9", 276.420, 174.150],
+  ["M9", 277.460, 167.000],
+  ["M9", 277.460, 174.150],
 ]
 sources.VSS = [
   ["M9", 17.980, 67.000],
@@ -538,35 +554,35 @@ sources.VSS = [
   ["M9", 32.540, 75.000],
   ["M9", 32.540, 83.000],
   ["M9", 17.980, 167.000],
-  ["M9", 17.980, 172.260],
+  ["M9", 17.980, 174.150],
   ["M9", 19.020, 167.000],
-  ["M9", 19.020, 172.260],
+  ["M9", 19.020, 174.150],
   ["M9", 20.060, 167.000],
-  ["M9", 20.060, 172.260],
+  ["M9", 20.060, 174.150],
   ["M9", 21.100, 167.000],
-  ["M9", 21.100, 172.260],
+  ["M9", 21.100, 174.150],
   ["M9", 22.140, 167.000],
-  ["M9", 22.140, 172.260],
+  ["M9", 22.140, 174.150],
   ["M9", 23.180, 167.000],
-  ["M9", 23.180, 172.260],
+  ["M9", 23.180, 174.150],
   ["M9", 24.220, 167.000],
-  ["M9", 24.220, 172.260],
+  ["M9", 24.220, 174.150],
   ["M9", 25.260, 167.000],
-  ["M9", 25.260, 172.260],
+  ["M9", 25.260, 174.150],
   ["M9", 26.300, 167.000],
-  ["M9", 26.300, 172.260],
+  ["M9", 26.300, 174.150],
   ["M9", 27.340, 167.000],
-  ["M9", 27.340, 172.260],
+  ["M9", 27.340, 174.150],
   ["M9", 28.380, 167.000],
-  ["M9", 28.380, 172.260],
+  ["M9", 28.380, 174.150],
   ["M9", 29.420, 167.000],
-  ["M9", 29.420, 172.260],
+  ["M9", 29.420, 174.150],
   ["M9", 30.460, 167.000],
-  ["M9", 30.460, 172.260],
+  ["M9", 30.460, 174.150],
   ["M9", 31.500, 167.000],
-  ["M9", 31.500, 172.260],
+  ["M9", 31.500, 174.150],
   ["M9", 32.540, 167.000],
-  ["M9", 32.540, 172.260],
+  ["M9", 32.540, 174.150],
   ["M9", 67.900, 17.000],
   ["M9", 67.900, 25.000],
   ["M9", 67.900, 33.000],
@@ -703,35 +719,35 @@ sources.VSS = [
   ["M9", 132.380, 75.000],
   ["M9", 132.380, 83.000],
   ["M9", 117.820, 167.000],
-  ["M9", 117.820, 172.260],
+  ["M9", 117.820, 174.150],
   ["M9", 118.860, 167.000],
-  ["M9", 118.860, 172.260],
+  ["M9", 118.860, 174.150],
   ["M9", 119.900, 167.000],
-  ["M9", 119.900, 172.260],
+  ["M9", 119.900, 174.150],
   ["M9", 120.940, 167.000],
-  ["M9", 120.940, 172.260],
+  ["M9", 120.940, 174.150],
   ["M9", 121.980, 167.000],
-  ["M9", 121.980, 172.260],
+  ["M9", 121.980, 174.150],
   ["M9", 123.020, 167.000],
-  ["M9", 123.020, 172.260],
+  ["M9", 123.020, 174.150],
   ["M9", 124.060, 167.000],
-  ["M9", 124.060, 172.260],
+  ["M9", 124.060, 174.150],
   ["M9", 125.100, 167.000],
-  ["M9", 125.100, 172.260],
+  ["M9", 125.100, 174.150],
   ["M9", 126.140, 167.000],
-  ["M9", 126.140, 172.260],
+  ["M9", 126.140, 174.150],
   ["M9", 127.180, 167.000],
-  ["M9", 127.180, 172.260],
+  ["M9", 127.180, 174.150],
   ["M9", 128.220, 167.000],
-  ["M9", 128.220, 172.260],
+  ["M9", 128.220, 174.150],
   ["M9", 129.260, 167.000],
-  ["M9", 129.260, 172.260],
+  ["M9", 129.260, 174.150],
   ["M9", 130.300, 167.000],
-  ["M9", 130.300, 172.260],
+  ["M9", 130.300, 174.150],
   ["M9", 131.340, 167.000],
-  ["M9", 131.340, 172.260],
+  ["M9", 131.340, 174.150],
   ["M9", 132.380, 167.000],
-  ["M9", 132.380, 172.260],
+  ["M9", 132.380, 174.150],
   ["M9", 167.740, 17.000],
   ["M9", 167.740, 25.000],
   ["M9", 167.740, 33.000],
@@ -868,35 +884,35 @@ sources.VSS = [
   ["M9", 232.220, 75.000],
   ["M9", 232.220, 83.000],
   ["M9", 217.660, 167.000],
-  ["M9", 217.660, 172.260],
+  ["M9", 217.660, 174.150],
   ["M9", 218.700, 167.000],
-  ["M9", 218.700, 172.260],
+  ["M9", 218.700, 174.150],
   ["M9", 219.740, 167.000],
-  ["M9", 219.740, 172.260],
+  ["M9", 219.740, 174.150],
   ["M9", 220.780, 167.000],
-  ["M9", 220.780, 172.260],
+  ["M9", 220.780, 174.150],
   ["M9", 221.820, 167.000],
-  ["M9", 221.820, 172.260],
+  ["M9", 221.820, 174.150],
   ["M9", 222.860, 167.000],
-  ["M9", 222.860, 172.260],
+  ["M9", 222.860, 174.150],
   ["M9", 223.900, 167.000],
-  ["M9", 223.900, 172.260],
+  ["M9", 223.900, 174.150],
   ["M9", 224.940, 167.000],
-  ["M9", 224.940, 172.260],
+  ["M9", 224.940, 174.150],
   ["M9", 225.980, 167.000],
-  ["M9", 225.980, 172.260],
+  ["M9", 225.980, 174.150],
   ["M9", 227.020, 167.000],
-  ["M9", 227.020, 172.260],
+  ["M9", 227.020, 174.150],
   ["M9", 228.060, 167.000],
-  ["M9", 228.060, 172.260],
+  ["M9", 228.060, 174.150],
   ["M9", 229.100, 167.000],
-  ["M9", 229.100, 172.260],
+  ["M9", 229.100, 174.150],
   ["M9", 230.140, 167.000],
-  ["M9", 230.140, 172.260],
+  ["M9", 230.140, 174.150],
   ["M9", 231.180, 167.000],
-  ["M9", 231.180, 172.260],
+  ["M9", 231.180, 174.150],
   ["M9", 232.220, 167.000],
-  ["M9", 232.220, 172.260],
+  ["M9", 232.220, 174.150],
   ["M9", 267.580, 17.000],
   ["M9", 267.580, 25.000],
   ["M9", 267.580, 33.000],
@@ -918,6 +934,15 @@ sources.VSS = [
   ["M9", 273.820, 17.000],
   ["M9", 273.820, 25.000],
   ["M9", 273.820, 33.000],
+  ["M9", 274.860, 17.000],
+  ["M9", 274.860, 25.000],
+  ["M9", 274.860, 33.000],
+  ["M9", 275.900, 17.000],
+  ["M9", 275.900, 25.000],
+  ["M9", 275.900, 33.000],
+  ["M9", 276.940, 17.000],
+  ["M9", 276.940, 25.000],
+  ["M9", 276.940, 33.000],
   ["M9", 267.580, 117.000],
   ["M9", 267.580, 125.000],
   ["M9", 267.580, 133.000],
@@ -939,4 +964,13 @@ sources.VSS = [
   ["M9", 273.820, 117.000],
   ["M9", 273.820, 125.000],
   ["M9", 273.820, 133.000],
+  ["M9", 274.860, 117.000],
+  ["M9", 274.860, 125.000],
+  ["M9", 274.860, 133.000],
+  ["M9", 275.900, 117.000],
+  ["M9", 275.900, 125.000],
+  ["M9", 275.900, 133.000],
+  ["M9", 276.940, 117.000],
+  ["M9", 276.940, 125.000],
+  ["M9", 276.940, 133.000],
 ]
