@@ -256,6 +256,9 @@ Bank read              seq, recon  ``bk_rd_valid``, ``bk_rd_ready``, ``bk_rd_x4[
                                    request order, no back-pressure
 Above-line write       seq, apred  ``ta_wr_valid``, ``ta_wr_ready``, ``ta_wr_addr[6:0]``
                                    ({line, column / 4 mod 32}), ``ta_wr_data[39:0]``
+Unit end               seq, apred  ``unit_end`` (pulse), ``unit_end_lsb`` (bit 0 of the unit
+                                   column): the unit's write-back has started and its own
+                                   line-buffer reads are done
 =====================  ==========  ============================================================
 
 The sequencer keeps the number of SPs between descriptor and sent sample
@@ -309,6 +312,14 @@ entry, or whose block is not ready while entries are late, and issues the
 dropped jobs in a second pass once no entry is late. It starts ahead of
 that point only when the previous SP's remaining rows take about as long
 as its issue, and otherwise waits for it.
+
+The predictor holds a copy of one SP while the next is loaded, so the
+loader can take an SP while the SP two places before it still waits for
+its residuals. Its bank reads therefore wait until that SP has left the
+adders, because until then the banks do not hold its samples, and only the
+SP just before is captured from the adders. An SP at the unit's left edge
+below the unit's top row reads two pairs of left-column rows a cycle, one
+from each template macro.
 
 The loop measured in run R27 is given in the following table, over the 12
 bench runs and the shapes run at four lanes. The 16x4 and 4x16 SPs of the
@@ -409,8 +420,10 @@ Instances           Macro             Contents                               Org
 ``u_rbank[0..3]``   fakeram_256x64    Reconstruction of the current unit     4 samples of a row a word, 16-bit fields.
                                                                              Bank (x[3:2] + y[1:0]) mod 4,
                                                                              address 4y + x[5:4]
-``u_tmpl_above``    fakeram7_128x64   Three lines above the unit             Word {line, column / 4 mod 32}, circular
-                                                                             over 128 columns, x = -4 to 127 in use
+``u_tmpl_above``    fakeram7_128x64   Lines 1 and 2 above the unit, and a    Words {line, column / 4 mod 32}, 32 to
+                                      copy of the left columns               95, circular over 128 columns, x = -4 to
+                                                                             127 in use. Words 0 to 31 and 96 to 127
+                                                                             copy the two halves of the left columns
 ``u_tmpl_left``     fakeram7_128x64   Three columns left of the unit, and    Words {0, half, y / 2}: two rows a word,
                                       a copy of the top above line           two halves of 32 words, one for the
                                                                              current unit and one being written for
@@ -429,14 +442,17 @@ banks. The 64-bit words leave 24 bits unused, which are written as zero.
 Reconstruction writes have priority on the banks, then the reference
 loader, then the sequencer's output and write-back reads. The copy of the
 top above line in the left-template macro gives the reference loader two
-above-line words a cycle.
+above-line words a cycle, and the copy of the left columns in the
+above-line macro gives it two left-column words a cycle.
 
-The above-line macro holds 96 of its 128 words. A held-over unit finds its
+A held-over unit finds its
 above-left corner and above line in the copy that the previous unit read
 as its above-right, so each unit reads at most 64 new columns a line, and no
 read ever follows a write-back of the same columns in one unit row. The
-above-left corner is copied into registers at each unit's start, because
-that unit's own read of columns 124 to 127 overwrites its slot.
+above-left corner is copied into registers when each unit's write-back
+starts and its own reads are done, on the unit end pulse, because the next
+unit's read of its above-right columns overwrites the slot. A unit that
+error UNIT ended before any SP makes its copy too.
 
 8 Clocks, resets and modes
 ==========================
@@ -613,4 +629,8 @@ template engine for it. R27's netlist has 2.8% more cell area and filled
 55.11% of the first outline, so the freeze was declared again at R27's RTL
 (commit ``da16a73``) and the outline derived again by the same rule, 1.6:1
 at 54% starting utilization: 278.640 x 174.150 um, with a core of
-276.480 x 171.990 um (1.6000:1 at 53.94%).
+276.480 x 171.990 um (1.6000:1 at 53.94%). Directed tests that failed
+are such a reason too, and run R38 changed the loader, the parser, the
+template macros' contents and the sequencer for stale reference samples,
+the above-left availability and corner of held-over units, and the loop of
+SPs at the unit's left edge. The outline stayed.
