@@ -13,7 +13,7 @@ comma     := ,
 
 export PLATFORM_DIR
 
-.PHONY: model model_selftest cases cases_check lanes_cycles shapes_cycles transform_trace all synth floorplan global_place slice_place detail_place picture \
+.PHONY: model model_selftest cases cases_check lanes_cycles shapes_cycles transform_trace loop_trace port_latency all synth floorplan global_place slice_place detail_place picture \
         clock_tree global_route detail_route eco eco_bus gds views \
         slice_report check_floorplan equiv early signoff_quick ci check_tests \
         check_tests_slices mutant_proofs tools_check power_sources clock_report clock_report_fault filled_tracks filled_tracks_fault \
@@ -98,6 +98,52 @@ transform_trace:
 	$$dir/obj/ipred_tb +test=shapes +keep_going +verilator+error+limit+1000000 > $$dir/shapes.log 2>&1; \
 	grep -h -E '^(TRACE [0-9]+ counters|FIGURE shape_cycles_32x32|BENCH)' $$dir/shapes.log; \
 	grep -q '^BENCH PASS' $$dir/shapes.log
+
+# Sub-partition loop lengths by SP shape over the bench's runs and the shapes
+# run, from a monitor bound into the bench. The runs go on past the loop
+# assertion and are stopped after ten minutes. A run that ends without the
+# monitor's summary, or without BENCH PASS, fails the target.
+LOOP_LANES  ?= 4
+BENCH_RUNS  := $(shell python3 -c 'import json; print(" ".join(a.replace("+", "").replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# The traced benches are compiled without optimization, which takes about a
+# minute instead of several. The 13 loop runs then take about a minute.
+TRACE_BUILD := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 --top-module ipred_tb \
+               -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+loop_trace:
+	@dir=build/loop_trace$(LOOP_LANES); rm -rf $$dir/*.log; mkdir -p $$dir; \
+	$(TRACE_BUILD) -DIPRED_LANES=$(LOOP_LANES) --Mdir $$dir/obj -o ipred_tb tb/models/*.sv $(BENCH_FILES) \
+	  tb/sp_tags.sv tb/loop_trace.sv > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	logs=""; failed=0; \
+	for run in $(BENCH_RUNS) test=shapes; do \
+	  timeout 600 $$dir/obj/ipred_tb $$(echo +$$run | sed 's/,/ +/g') +keep_going +verilator+error+limit+1000000 \
+	    > $$dir/$$run.log 2>&1 || echo "$$run: exit status $$?"; \
+	  grep -q '^BENCH PASS' $$dir/$$run.log || failed=1; \
+	  echo "$$run: $$(grep -h '^BENCH' $$dir/$$run.log | tail -1), $$(grep -c 'Assertion failed in ipred_tb.dut' $$dir/$$run.log) RTL assertion failures"; \
+	  logs="$$logs $$dir/$$run.log"; \
+	done; \
+	echo "lanes $(LOOP_LANES)"; \
+	tclsh scripts/trace_table.tcl loop $$logs && test $$failed -eq 0
+
+# Latency from an SP's last group at the adders to its first sample beat, by
+# SP shape, over the runs whose sample port is always ready. These runs also
+# go on past the loop assertion, which the vertical run meets at eight lanes.
+LANES ?= 4
+
+port_latency:
+	@dir=build/port_latency$(LANES); rm -rf $$dir/*.log; mkdir -p $$dir; \
+	$(TRACE_BUILD) -DIPRED_LANES=$(LANES) --Mdir $$dir/obj -o ipred_tb tb/models/*.sv $(BENCH_FILES) \
+	  tb/sp_tags.sv tb/port_latency_trace.sv > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	failed=0; \
+	for test in workload vertical; do \
+	  timeout 600 $$dir/obj/ipred_tb +test=$$test +keep_going +verilator+error+limit+1000000 \
+	    > $$dir/$$test.log 2>&1 || echo "$$test: exit status $$?"; \
+	  grep -q '^BENCH PASS' $$dir/$$test.log || failed=1; \
+	  echo "$$test: $$(grep -h '^BENCH' $$dir/$$test.log | tail -1), $$(grep -c 'Assertion failed in ipred_tb.dut' $$dir/$$test.log) RTL assertion failures"; \
+	done; \
+	echo "lanes $(LANES)"; \
+	tclsh scripts/trace_table.tcl latency $$dir/workload.log $$dir/vertical.log && test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Stage inputs
