@@ -280,6 +280,23 @@ last sample group leaving the adder to the next SP's first group leaving
 it, across CU boundaries too. A 16x16 CU split into four 16x4 SPs then
 takes at most 4 (28 + 64 / LANES) cycles, 144 at eight lanes.
 
+The bound can be checked at the sample port from the latency between an
+SP's last group leaving the adder and its first sample beat leaving the
+port. With the output ready it is 9 cycles, or 8 for an SP four samples
+wide, which needs one bank word a beat. The output shares its bank read
+port with the write-back and with SPs that finished just before, so a beat
+can wait longer. The latency that ``make port_latency`` measures on R38's
+RTL over the workload and vertical runs is given in the following table,
+as least, most frequent and most cycles.
+
+==========  ==========  ==========  ==========
+SP shape    4 lanes     8 lanes     12 lanes
+==========  ==========  ==========  ==========
+4x4         8, 8, 8     8, 8, 19    8, 8, 23
+4x16        8, 8, 14    8, 8, 18    8, 8, 25
+16x4        9, 9, 12    9, 9, 12    9, 9, 12
+==========  ==========  ==========  ==========
+
 Template samples are predicted as soon as their reference samples are in
 the reference array, while the previous SP is still being reconstructed.
 Only the template samples that need its last rows or columns remain inside
@@ -321,26 +338,28 @@ SP just before is captured from the adders. An SP at the unit's left edge
 below the unit's top row reads two pairs of left-column rows a cycle, one
 from each template macro.
 
-The loop measured in run R27 is given in the following table, over the 12
-bench runs and the shapes run at four lanes. The 16x4 and 4x16 SPs of the
-throughput goal stay within the bound, and larger SPs miss it in two cases
-(design review, R2, listed as open). A large SP after a small one is taken
-by the loader only once the small SP has gone to the predictor, and its
-reads end after the small SP's last group. A 4x32 SP right below a 4x16
-one has its distance-3 row in the previous SP's third row from the bottom,
-which arrives too late for an early start.
+The loop measured by ``make loop_trace`` on R38's RTL is given in the
+following table, over the 12 bench runs and the shapes run at four lanes.
+The 16x4 and 4x16 SPs of the throughput goal stay within the bound, and
+larger SPs miss it (design review, R2, listed as open). A large SP after a
+small one is taken by the loader only once the small SP has gone to the
+predictor, and its reads end after the small SP's last group.
 
 =============  ======  ===========  ===========
 SP shape       Loops   Over 28      Worst
 =============  ======  ===========  ===========
-32x4           17      14           43
-16x8           19      4            37
-8x16           6       4            35
-4x32           9       1            33
+32x4           17      14           40
+16x8           20      2            37
+8x16           6       4            31
+4x32           8       0            28
 8x32           2       0            24
-16x4, 4x16     1,382   0            27
-Others         1,369   0            25
+16x4, 4x16     1,435   0            27
+Others         1,572   0            25
 =============  ======  ===========  ===========
+
+At eight lanes, which the block is not built with, 16x4 SPs at the unit's
+left edge after the 4x4 SPs of the CU before take 29 cycles, and 4x32 SPs
+right below a 4x16 one take up to 34.
 
 Loops are counted for SPs whose first group waited neither for residuals
 nor for left-column room. No 16x16 SP is counted, because each one waits
@@ -583,6 +602,29 @@ the via stacks land on the other two. The block's abstract leaves those
 tracks open. Vt is LVT by default, with SLVT on at most 25% of the cells.
 Static IR drop stays within 2% per rail, counting 3 mW per 256x64 macro and
 2 mW per 128x64 macro, with the supply fed at the top's bump positions.
+
+The supply is fed from the top's bumps, 16 um square on a 50 um
+checkerboard with VDD and VSS alternating. Chip integration must place the
+block so that the bump columns lie at x = 25 + 50k um from its origin,
+which keeps a column 3.6 um inside the east edge over the north-east bank.
+Either net can take the bump at (25, 25) um, and the rows can lie at
+y = 25 + 50k or 50k um. With the columns half a pitch away, the drop at
+that bank exceeds 2%. The drop that the sign-off's IR check gives at each
+half-pitch placement on R37's layout (run R39) is given in the following
+table. The top's own drop adds to these figures.
+
+========================  ======  ======  ===========
+First VDD bump (um)       VDD     VSS     Within 2%
+========================  ======  ======  ===========
+(25, 25), as signed off   1.67%   1.51%   yes
+(75, 25)                  1.52%   1.60%   yes
+(25, 50)                  1.87%   1.81%   yes
+(75, 50)                  1.81%   1.94%   yes
+(50, 25)                  1.74%   2.45%   no
+(100, 25)                 2.37%   1.84%   no
+(50, 50)                  2.31%   2.23%   no
+(100, 50)                 2.16%   2.41%   no
+========================  ======  ======  ===========
 
 No M8 strap crosses a macro edge, so each bank takes its supply down the
 M9 straps over it. The rows under the south pair carry M8 straps below both
