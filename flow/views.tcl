@@ -41,10 +41,11 @@ if {$view eq "spef"} {
 # The obstructions on the reserved tracks stay in the database, because the
 # bus stage and the Liberty views find the tracks from them, but the
 # abstract writer would copy them into OBS. They are removed here, in a run
-# that saves nothing else. The shapes are written as drawn, because any
-# merging joins the block's M7 shapes on the free tracks across the
-# reserved track between them. On a rebuild of R37's layout, a bloat
-# factor of 1 left 215 of the 1,452 reserved tracks open, and 5 left 12.
+# that saves nothing else. The abstract is written twice. Merged shapes
+# join the block's M7 shapes on the free tracks across the reserved track
+# between them, so M7 is taken from a copy with every shape as drawn, and
+# the other layers stay merged, because drawn on every layer the abstract
+# grew from 4 MB to 269 MB.
 if {$view eq "abstract"} {
   set block  [ord::get_db_block]
   set m7     [[ord::get_db_tech] findLayer M7]
@@ -61,7 +62,67 @@ if {$view eq "abstract"} {
     error "views: no reserved M7 track found"
   }
   puts "abstract: $removed reserved M7 track obstructions left out"
-  write_abstract_lef -bloat_factor 0 $views/ipred.lef
+
+  set merged $build/abstract_merged.lef
+  set drawn  $build/abstract_drawn.lef
+  write_abstract_lef $merged
+  write_abstract_lef -bloat_factor 0 $drawn
+
+  # M7 obstructions as drawn
+  set m7_lines {}
+  set in_obs   0
+  set in_m7    0
+  set input [open $drawn]
+  while {[gets $input line] >= 0} {
+    set word [string trim $line]
+    if {$word eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $word eq "END"} {
+      break
+    } elseif {$in_obs && [regexp {^LAYER\s+(\S+)\s*;} $word -> layer]} {
+      set in_m7 [expr {$layer eq "M7"}]
+    } elseif {$in_m7} {
+      lappend m7_lines $line
+    }
+  }
+  close $input
+  if {[llength $m7_lines] == 0} {
+    error "views: the drawn abstract has no M7 obstruction"
+  }
+
+  # Merged abstract with its M7 obstructions replaced
+  set input    [open $merged]
+  set output   [open $views/ipred.lef w]
+  set in_obs   0
+  set skip     0
+  set replaced 0
+  while {[gets $input line] >= 0} {
+    set word [string trim $line]
+    if {$word eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $word eq "END"} {
+      set in_obs 0
+      set skip   0
+    } elseif {$in_obs && [regexp {^LAYER\s+(\S+)\s*;} $word -> layer]} {
+      set skip [expr {$layer eq "M7"}]
+      if {$skip} {
+        puts $output $line
+        puts $output [join $m7_lines \n]
+        incr replaced
+        continue
+      }
+    }
+    if {!$skip} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  if {$replaced != 1} {
+    error "views: the merged abstract has $replaced M7 obstruction sections, not 1"
+  }
+  file delete $merged $drawn
+  puts "abstract: [llength $m7_lines] M7 obstruction shapes as drawn, other layers merged"
   exit
 }
 
