@@ -22,17 +22,17 @@ No.   Failing case                                 Severity  Fix or reason for n
 R1    Template engine at 3 LANES and transform     High      Template engine at max(24, 3 LANES)         Bench run ``test=workload``; cycle runs at
       at 4 LANES multipliers miss                            filter lanes, transform at max(32,          LANES 4 and 12 (``make lanes_cycles``)
       4 (28 + 64 / LANES) for LANES below 7                  4 LANES) multipliers a stage
-R2    A 32x4 SP's 72-sample template predicted     High      Planned: template samples predicted as      RTL loop assertion in the random and edges
-      after the last row overruns the 28-cycle               soon as their references exist. Built in    runs; it fires, listed as open. The
-      loop                                                   part (R21, R27): prediction waits for no    malformed and reset_both runs pass it from
-                                                             previous SP, and jobs that read late        R27 on, and the ``test=shapes`` run (32x8
-                                                             distance-3 entries run again in a second    split in two, 32x32 split vertically,
-                                                             pass. 23 SPs over 64 samples still take up  unsplit 16x16 and 32x32) from R21 on. Runs
-                                                             to 43 cycles, most of them large SPs after  R09, R13, R16, R21 and R27 record the
-                                                             small ones. R09, R13 and R16 were not       attempts
-                                                             landed. They cut the SPs over the bound
-                                                             from 51 to 34 and 32, and with the shapes
-                                                             run counted from 55 to 24
+R2    A 32x4 SP's 72-sample template predicted     High      Planned: template samples predicted as      RTL loop assertion in the random runs; it
+      after the last row overruns the 28-cycle               soon as their references exist. Built in    fires, listed as open. The edges run
+      loop                                                   part (R21, R27): prediction waits for no    passes it from R38 on, the malformed and
+                                                             previous SP, and jobs that read late        reset_both runs from R27 on, and the
+                                                             distance-3 entries run again in a second    ``test=shapes`` run (32x8 split in two,
+                                                             pass. 20 SPs over 64 samples still take up  32x32 split vertically, unsplit 16x16 and
+                                                             to 40 cycles on R38's RTL, most of them     32x32) from R21 on. Runs R09, R13, R16,
+                                                             large SPs after small ones. R09, R13 and    R21 and R27 record the attempts, and R38
+                                                             R16 were not landed. They cut the SPs over  the loop by SP shape
+                                                             the bound from 51 to 34 and 32, and with
+                                                             the shapes run counted from 55 to 24
 R3    A residual buffer for a whole 32x32 SP       High      Buffer of two 64-sample SPs; larger SPs     ``test=random``; cycle counts by CU shape
       needs 16,384 flops                                     start on their first 64 residuals           (``make shapes_cycles``, run R12)
 R4    ``rst_n`` in a write-back burst leaves the   High      ``rst_n`` also resets the line buffer's     ``test=reset_core`` in each burst phase
