@@ -48,7 +48,10 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # Build
 # ----------------------------------------------------------------------------
 
-synthesize -effort high -stages $out/stages
+# At high effort the netlist of R38's RTL came out of the medium build with
+# 152,968 cells, over the sign-off's bar of 150,000, and four seeds of the
+# high build rated worse. The longer search of max gave 142,201.
+synthesize -effort max -stages $out/stages
 
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
