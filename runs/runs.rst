@@ -84,6 +84,9 @@ R35    f5ebc70    Global route        n/a       +5.0      0.00      +10.0     42
                   ECO in both modes             +12.3     0.00      +16.6               0          30,224
 R37    d0f0a2f    Global route        n/a       +5.0      0.00      +10.0     425       n/a        29,681
                   ECO, bus rounds last          +10.9     0.00      +15.2               0          n/a
+R38    08158ac    Synthesis           152,968   n/a       n/a       n/a       n/a       not run    26,115
+                  Global route                  +0.7      0.00      +10.0     938       n/a        30,547
+                  ECO, bus rounds last          +5.5      0.00      +17.2               0          n/a
 R33    see R33    Global route, 0.9   n/a       +10.1     n/a       +10.0     1,711     n/a        n/a
                   Global route, 1.1             +0.7      n/a       +10.0     1,429     n/a        n/a
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
@@ -121,7 +124,12 @@ on R31's netlist, with two seeds each, none of which was landed. R34 is
 is ``make signoff`` from a clean checkout with a quarter of the M2 tracks
 held back from global routing instead of half, after a trial from the
 global route. R37 is ``make signoff`` from a clean checkout with the
-shift-mode ECO before the bus rounds, after trial T37 in R35's record. R04 (the
+shift-mode ECO before the bus rounds, after trial T37 in R35's record. R38
+is ``make signoff`` from a clean checkout of the RTL mended for stale
+reference samples, held-over corners and the left-edge loop, stopped in the
+sign-off run when its netlist exceeded the cell bar and the filled tracks
+missed setup. R39 (the IR drop at other placements under the bumps) is a
+sign-off IR run with its own record. R04 (the
 throughput at 4, 8 and 12 lanes), R09, R13, R16, R21 and R27 (the
 attempts at the loop bound) and R20 (the tests for the surviving mutants)
 are simulation runs with records of their own, and R32 (the loop bound
