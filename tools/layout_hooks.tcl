@@ -50,7 +50,13 @@ proc extract_with_bus {rc_rules} {
   extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
 }
 
-# Setup repair by sizing and buffering alone, each cell keeping its threshold
+# Setup repair by sizing and buffering alone, each cell keeping its threshold.
+# The repair weighs each step's area against the slack that it gains, and
+# with the bus drawn in it declined the steps that R40's predictor paths
+# needed, with more than half the core free (RSZ-9933), and left -25.8 ps.
+# A period is therefore priced at 20 times its share of the area here,
+# which took the same database to +1.6 ps.
 proc repair_setup_kept_vt {setup_margin} {
+  set_opt_config -area_per_period 20
   repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 }
