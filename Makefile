@@ -546,7 +546,8 @@ abstract_check_fault: $(BUILD)/eco_bus.odb $(ABSTRACT_LEF)
 	@test $$(cat $(ABSTRACT_BUILD)/kept.status) -ne 0 && \
 	  grep -q '^FAIL reserved M7 tracks left open: 0 of ' $(ABSTRACT_BUILD)/kept.log
 	@test $$(cat $(ABSTRACT_BUILD)/one_track.status) -ne 0 && \
-	  grep -q '^FAIL reserved M7 tracks left open: 1451 of 1452' $(ABSTRACT_BUILD)/one_track.log && \
+	  awk '/^FAIL reserved M7 tracks left open:/ && $$7 == $$9 - 1 { found = 1 } END { exit !found }' \
+	    $(ABSTRACT_BUILD)/one_track.log && \
 	  grep -q '^  track at x = 0.400 um blocked' $(ABSTRACT_BUILD)/one_track.log
 
 # The simulations on the placed design, quick enough for CI
