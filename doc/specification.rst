@@ -606,12 +606,14 @@ Static IR drop stays within 2% per rail, counting 3 mW per 256x64 macro and
 The supply is fed from the top's bumps, 16 um square on a 50 um
 checkerboard with VDD and VSS alternating. Chip integration must place the
 block so that the bump columns lie at x = 25 + 50k um from its origin,
-which keeps a column 3.6 um inside the east edge over the north-east bank.
+which keeps a column about 2.3 um inside the east edge over the north-east
+bank.
 Either net can take the bump at (25, 25) um, and the rows can lie at
 y = 25 + 50k or 50k um. With the columns half a pitch away, the drop at
 that bank exceeds 2%. The drop that the sign-off's IR check gives at each
-half-pitch placement on R37's layout (run R39) is given in the following
-table. The top's own drop adds to these figures.
+half-pitch placement on R37's layout (run R39), whose outline was 1.3 um
+wider, is given in the following table. The top's own drop adds to these
+figures.
 
 ========================  ======  ======  ===========
 First VDD bump (um)       VDD     VSS     Within 2%
@@ -675,4 +677,7 @@ at 54% starting utilization: 278.640 x 174.150 um, with a core of
 are such a reason too, and run R38 changed the loader, the parser, the
 template macros' contents and the sequencer for stale reference samples,
 the above-left availability and corner of held-over units, and the loop of
-SPs at the unit's left edge. The outline stayed.
+SPs at the unit's left edge. Synthesized at max effort (run R40), that RTL
+filled 53.46% of R27's outline, so the outline was derived again by the
+same rule: 277.344 x 173.340 um, with a core of 275.184 x 171.180 um
+(1.6000:1 at 53.96%).

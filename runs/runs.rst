@@ -87,6 +87,9 @@ R37    d0f0a2f    Global route        n/a       +5.0      0.00      +10.0     42
 R38    08158ac    Synthesis           152,968   n/a       n/a       n/a       n/a       not run    26,115
                   Global route                  +0.7      0.00      +10.0     938       n/a        30,547
                   ECO, bus rounds last          +5.5      0.00      +17.2               0          n/a
+R40    a4492c2    Synthesis, max      142,201   n/a       n/a       n/a       n/a       not run    25,259
+                  Global route                  +11.8     0.00      +10.0     1,421     n/a        30,053
+                  ECO, bus rounds last          +11.6     0.00      +15.8               0          n/a
 R33    see R33    Global route, 0.9   n/a       +10.1     n/a       +10.0     1,711     n/a        n/a
                   Global route, 1.1             +0.7      n/a       +10.0     1,429     n/a        n/a
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
@@ -129,7 +132,11 @@ is ``make signoff`` from a clean checkout of the RTL mended for stale
 reference samples, held-over corners and the left-edge loop, stopped in the
 sign-off run when its netlist exceeded the cell bar and the filled tracks
 missed setup. R39 (the IR drop at other placements under the bumps) is a
-sign-off IR run with its own record. R04 (the
+sign-off IR run with its own record. R40 is ``make signoff`` from a clean
+checkout with synthesis at max effort, stopped in the sign-off run when
+the filled tracks missed setup and CI found the netlist outside the
+outline's utilization. R41 is ``make signoff`` from a clean checkout in the
+outline derived again for R38's RTL, with the bus rounds' area price. R04 (the
 throughput at 4, 8 and 12 lanes), R09, R13, R16, R21 and R27 (the
 attempts at the loop bound) and R20 (the tests for the surviving mutants)
 are simulation runs with records of their own, and R32 (the loop bound
