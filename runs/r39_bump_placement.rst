@@ -3,9 +3,9 @@
 .. Static IR drop at other placements under the bumps
 .. ============================================================================
 
-==================================================
+======================================================
 R39 Static IR drop at other placements under the bumps
-==================================================
+======================================================
 
 1 Cause
 =======

@@ -3,9 +3,9 @@
 .. Sign-off run with synthesis at max effort
 .. ============================================================================
 
-=========================================
+=============================================
 R40 Sign-off run with synthesis at max effort
-=========================================
+=============================================
 
 1 Change
 ========

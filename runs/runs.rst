@@ -83,13 +83,15 @@ R34    eac7312    Global route        n/a       +4.3      0.00      +10.0     1,
 R35    f5ebc70    Global route        n/a       +5.0      0.00      +10.0     425       n/a        29,681
                   ECO in both modes             +12.3     0.00      +16.6               0          30,224
 R37    d0f0a2f    Global route        n/a       +5.0      0.00      +10.0     425       n/a        29,681
-                  ECO, bus rounds last          +10.9     0.00      +15.2               0          n/a
+                  ECO, bus last                 +10.9     0.00      +15.2               0          n/a
 R38    08158ac    Synthesis           152,968   n/a       n/a       n/a       n/a       not run    26,115
                   Global route                  +0.7      0.00      +10.0     938       n/a        30,547
-                  ECO, bus rounds last          +5.5      0.00      +17.2               0          n/a
+                  ECO, bus last                 +5.5      0.00      +17.2               0          n/a
 R40    a4492c2    Synthesis, max      142,201   n/a       n/a       n/a       n/a       not run    25,259
                   Global route                  +11.8     0.00      +10.0     1,421     n/a        30,053
-                  ECO, bus rounds last          +11.6     0.00      +15.8               0          n/a
+                  ECO, bus last                 +11.6     0.00      +15.8               0          n/a
+R41    5df264c    Global route        n/a       +6.9      0.00      +10.0     829       n/a        30,105
+                  ECO, bus last                 +5.6      0.00      +15.7               0          n/a
 R33    see R33    Global route, 0.9   n/a       +10.1     n/a       +10.0     1,711     n/a        n/a
                   Global route, 1.1             +0.7      n/a       +10.0     1,429     n/a        n/a
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
