@@ -45,13 +45,9 @@ with it the fault run of that check, where the damaged outline then passed.
 
 The filled tracks failed on predictor paths into ``slice_p1_q`` and
 ``slice_pred_q`` and on ``u_recon.slice_rec_q``. The repair of the second
-bus round changed two cells and stopped. Its log gives the reason:
-
-.. code-block:: text
-
-   [INFO RSZ-9933] Room was not short (14126 um^2 free, 55.2 % of the cells):
-   further steps gained less than they cost (rows marked x). At this slack
-   1 % of the period is worth 2.8 % of area.
+bus round changed two cells and stopped. Its log gave the reason: room
+was not short, with 14,126 um2 free, but further steps gained less than
+their area cost, at a price of 2.8% of area for 1% of the period.
 
 The overflow at global route grew in the transform's slice column beside
 its west transpose macros (477 tracks against 109 in R37) and among the
