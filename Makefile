@@ -288,11 +288,11 @@ $(BUILD)/final.def: $(BUILD)/eco_bus.odb
 # for open reserved tracks each time the views are made.
 VIEWS := $(foreach corner,slow fast,$(BUILD)/views/ipred_$(corner).lib $(BUILD)/views/ipred_$(corner).spef) \
          $(BUILD)/views/ipred.lef
-VIEW_INPUTS := $(BUILD)/eco_bus.odb flow/views.tcl flow/frame_store_bus.tcl $(LAYOUT_HOOKS)
+VIEW_INPUTS := $(BUILD)/eco_bus.odb flow/views.tcl flow/frame_store_bus.tcl $(LAYOUT_HOOKS) constraints/views.sdc
 define view_run
 @mkdir -p $(@D)
-LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/func.sdc LAYOUT_FROM=$(BUILD)/eco_bus.odb LAYOUT_CORNER=$(1) \
-  LAYOUT_VIEW=$(2) $(LAYOUT_RUN) flow/views.tcl > $(BUILD)/views_$(1)_$(2).log 2>&1 \
+LAYOUT_BUILD=$(BUILD) LAYOUT_SDC=constraints/$(if $(filter lib,$(2)),views,func).sdc LAYOUT_FROM=$(BUILD)/eco_bus.odb \
+  LAYOUT_CORNER=$(1) LAYOUT_VIEW=$(2) $(LAYOUT_RUN) flow/views.tcl > $(BUILD)/views_$(1)_$(2).log 2>&1 \
   || (tail -20 $(BUILD)/views_$(1)_$(2).log; exit 1)
 endef
 $(BUILD)/views/ipred_%.lib: $(VIEW_INPUTS)

@@ -16,10 +16,6 @@ set view   $::env(LAYOUT_VIEW)
 set views  $build/views
 file mkdir $views
 
-# The timing model would count the driving cell of the clock port into
-# every arc, so the ports are driven ideally here
-set_drive 0 [all_inputs]
-
 # ----------------------------------------------------------------------------
 # Parasitics, netlist and constraints, tracks open
 # ----------------------------------------------------------------------------
