@@ -349,8 +349,11 @@ slice_report: $(BUILD)/$(SLICE_STAGE).odb
 	  $(LAYOUT_RUN) flow/slice_report.tcl > $(BUILD)/slice_report.log 2>&1 || (tail -5 $(BUILD)/slice_report.log; exit 1)
 	@grep -h '^slice_report' $(BUILD)/slice_report.log
 
-# Floorplan and scan targets on the placed DEF
-CHECK_STAGE ?= global_place
+# Floorplan and scan targets on the placed DEF. By default the slice
+# placement is read, the first stage at which the macros' port registers
+# stand in line with their pins, which the orientation step judges. On
+# R41's global placement that step fails for the left-template macro.
+CHECK_STAGE ?= slice_place
 check_floorplan: $(BUILD)/$(CHECK_STAGE).odb
 	CHECK_DEF=$(BUILD)/$(CHECK_STAGE).def CHECK_NETLIST=$(BUILD)/synth.v \
 	CHECK_LEGAL=$(if $(filter detail_place eco eco_shift eco_bus,$(CHECK_STAGE)),1,0) \
