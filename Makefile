@@ -17,7 +17,7 @@ export PLATFORM_DIR
         clock_tree global_route detail_route eco eco_bus gds views \
         slice_report check_floorplan equiv early signoff_quick ci check_tests \
         check_tests_slices mutant_proofs tools_check power_sources clock_report clock_report_fault filled_tracks filled_tracks_fault \
-        abstract_check abstract_check_fault sim_checks signoff clean FORCE
+        abstract_check abstract_check_fault sim_checks corner_margin corner_margin_fault signoff clean FORCE
 
 all: detail_place picture slice_report
 
@@ -144,6 +144,46 @@ port_latency:
 	done; \
 	echo "lanes $(LANES)"; \
 	tclsh scripts/trace_table.tcl latency $$dir/workload.log $$dir/vertical.log && test $$failed -eq 0
+
+# Margins of the corner copy at each unit's end over the bench's runs and
+# the shapes run, from a monitor bound into the bench: the next unit's
+# writes into the copied slots after the copy reads, and the next unit's
+# first SP after the copy is in the corner registers. The monitor also
+# asserts the environment that the mutant 93 proof assumes. A violation, a
+# run without the monitor's summary or a run without BENCH PASS fails the
+# target. CORNER_DEFINES tightens the required margins for the fault runs.
+CORNER_LANES   ?= 4
+CORNER_DEFINES ?=
+CORNER_BUILD   ?= build/corner_margin$(CORNER_LANES)
+
+corner_margin:
+	@dir=$(CORNER_BUILD); rm -rf $$dir/*.log; mkdir -p $$dir; \
+	$(TRACE_BUILD) -DIPRED_LANES=$(CORNER_LANES) $(CORNER_DEFINES) --Mdir $$dir/obj -o ipred_tb tb/models/*.sv \
+	  $(BENCH_FILES) tb/corner_margin.sv > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	failed=0; \
+	for run in $(BENCH_RUNS) test=shapes; do \
+	  timeout 600 $$dir/obj/ipred_tb $$(echo +$$run | sed 's/,/ +/g') +keep_going +verilator+error+limit+1000000 \
+	    > $$dir/$$run.log 2>&1 || echo "$$run: exit status $$?"; \
+	  summary=$$(grep -h '^CORNER ' $$dir/$$run.log | tail -1); \
+	  echo "$$run: $$(grep -h '^BENCH' $$dir/$$run.log | tail -1), $${summary:-no CORNER summary}"; \
+	  grep -q '^BENCH PASS' $$dir/$$run.log || failed=1; \
+	  echo "$$summary" | grep -q ' violations 0$$' || failed=1; \
+	  if grep -q 'corner_margin: ' $$dir/$$run.log; then grep -h -m 3 'corner_margin: ' $$dir/$$run.log; failed=1; fi; \
+	done; \
+	echo "lanes $(CORNER_LANES)"; \
+	test $$failed -eq 0
+
+# The same runs with margins required beyond those seen must fail, each
+# check on its own
+corner_margin_fault:
+	@for check in READ TAKE; do \
+	  if $(MAKE) --no-print-directory corner_margin CORNER_BUILD=build/corner_margin_fault \
+	       CORNER_DEFINES="-DCORNER_MARGIN_$$check=100000" > build/corner_margin_$$check.log 2>&1; then \
+	    echo "corner_margin_fault: $$check margin of 100000 cycles passed"; exit 1; \
+	  fi; \
+	  echo "corner_margin_fault: $$check margin of 100000 cycles failed as it must"; \
+	  grep -h -m 2 'corner_margin: ' build/corner_margin_fault/*.log; \
+	done
 
 # ----------------------------------------------------------------------------
 # Stage inputs
