@@ -182,7 +182,7 @@ corner_margin_fault:
 	    echo "corner_margin_fault: $$check margin of 100000 cycles passed"; exit 1; \
 	  fi; \
 	  echo "corner_margin_fault: $$check margin of 100000 cycles failed as it must"; \
-	  grep -h -m 2 'corner_margin: ' build/corner_margin_fault/*.log; \
+	  grep -h 'corner_margin: ' build/corner_margin_fault/*.log | head -2; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -608,8 +608,8 @@ sim_checks: $(BUILD)/global_place.odb
 # 104 had in the draw on the RTL before R27.
 FORMAL_BUILD  := build/formal
 MUTANT_COPIES := $(FORMAL_BUILD)/mutants/apred_array_m5.sv $(FORMAL_BUILD)/mutants/apred_loader_m94.sv \
-                 $(FORMAL_BUILD)/mutants/seq_bank_rd_m104.sv
-MUTANT_PROOFS := m105_bank_rd m105_requests m94_parser m94_first_desc m94_loader m5_project
+                 $(FORMAL_BUILD)/mutants/seq_bank_rd_m104.sv $(FORMAL_BUILD)/mutants/apred_loader_m93.sv
+MUTANT_PROOFS := m105_bank_rd m105_requests m94_parser m94_first_desc m94_loader m5_project m93_loader
 
 $(FORMAL_BUILD)/mutants/apred_array_m5.sv: rtl/apred_array.sv tests/formal/mutate.tcl
 	tclsh tests/formal/mutate.tcl 5 $(@D)
@@ -617,6 +617,8 @@ $(FORMAL_BUILD)/mutants/apred_loader_m94.sv: rtl/apred_loader.sv tests/formal/mu
 	tclsh tests/formal/mutate.tcl 94 $(@D)
 $(FORMAL_BUILD)/mutants/seq_bank_rd_m104.sv: rtl/seq_bank_rd.sv tests/formal/mutate.tcl
 	tclsh tests/formal/mutate.tcl 104 $(@D)
+$(FORMAL_BUILD)/mutants/apred_loader_m93.sv: rtl/apred_loader.sv tests/formal/mutate.tcl
+	tclsh tests/formal/mutate.tcl 93 $(@D)
 
 mutant_proofs: $(MUTANT_COPIES)
 	@failed=0; \

@@ -18,6 +18,13 @@ set mutants {
       {        assign subst = (d != 2) && subst_row_write && (subst_row_en[g] || ((g == 15) && (d == 3))) && (subst_line == (d == 3));}
     }
   }
+  93 {
+    rtl/apred_loader.sv apred_loader {
+      719
+      {      if (accept && sp_desc.unit_first) begin}
+      {      if (!(accept && sp_desc.unit_first)) begin}
+    }
+  }
   94 {
     rtl/apred_loader.sv apred_loader {
       230
