@@ -173,15 +173,16 @@ corner_margin:
 	echo "lanes $(CORNER_LANES)"; \
 	test $$failed -eq 0
 
-# The same runs with margins required beyond those seen must fail, each
-# check on its own
+# The same runs must fail with each margin or environment window required
+# beyond what the runs give, and with two SPs after each unit_end required
+# to open a unit
 corner_margin_fault:
-	@for check in READ TAKE; do \
+	@for define in MARGIN_READ=100000 MARGIN_TAKE=100000 QUIET=100000 OPENS=2; do \
 	  if $(MAKE) --no-print-directory corner_margin CORNER_BUILD=build/corner_margin_fault \
-	       CORNER_DEFINES="-DCORNER_MARGIN_$$check=100000" > build/corner_margin_$$check.log 2>&1; then \
-	    echo "corner_margin_fault: $$check margin of 100000 cycles passed"; exit 1; \
+	       CORNER_DEFINES="-DCORNER_$$define" > build/corner_margin_$${define%=*}.log 2>&1; then \
+	    echo "corner_margin_fault: CORNER_$$define passed"; exit 1; \
 	  fi; \
-	  echo "corner_margin_fault: $$check margin of 100000 cycles failed as it must"; \
+	  echo "corner_margin_fault: CORNER_$$define failed as it must"; \
 	  grep -h 'corner_margin: ' build/corner_margin_fault/*.log | head -2; \
 	done
 

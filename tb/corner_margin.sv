@@ -19,6 +19,16 @@ module corner_margin;
 `else
   localparam int TAKE_MARGIN = 0;
 `endif
+`ifdef CORNER_QUIET
+  localparam int QUIET = `CORNER_QUIET;
+`else
+  localparam int QUIET = 0;
+`endif
+`ifdef CORNER_OPENS
+  localparam int OPENS = `CORNER_OPENS;
+`else
+  localparam int OPENS = 1;
+`endif
 
   int cycle;
 
@@ -30,7 +40,9 @@ module corner_margin;
 
   bit       ending;
   bit       next_reads;
-  bit       ended;
+  int       opens_left;
+  int       accept_cycle;
+  int       end_cycle;
   bit       copy_lsb;
   bit [2:0] read_owed;
   bit [2:0] write_owed;
@@ -43,6 +55,8 @@ module corner_margin;
   int take_samples;
   int read_margin_min = -1;
   int take_margin_min = -1;
+  int before_end_min = -1;
+  int after_end_min  = -1;
   int violations;
 
   // Template slot of columns 60 to 63 of the ending unit, on each line
@@ -58,9 +72,11 @@ module corner_margin;
 
   always @(posedge ipred_tb.clk) begin
     if (ipred_tb.dut.u_apred.rst !== 1'b0) begin
-      ending     = 1'b0;
-      next_reads = 1'b0;
-      ended      = 1'b0;
+      ending       = 1'b0;
+      next_reads   = 1'b0;
+      opens_left   = 0;
+      accept_cycle = -1;
+      end_cycle    = -1;
       read_owed  = '0;
       write_owed = '0;
       write_seen = '0;
@@ -129,7 +145,9 @@ module corner_margin;
         end
       end
 
-      // Environment of the mutant 93 proof
+      // Environment of the mutant 93 proof. QUIET widens the unit_end cycle
+      // to a window and OPENS counts the SPs after it that must open a unit,
+      // both only for the fault runs.
       if (`CORNER_LOADER.unit_end && `CORNER_LOADER.accept) begin
         fail("SP accepted in a unit_end cycle");
       end
@@ -137,22 +155,38 @@ module corner_margin;
       if (`CORNER_LOADER.unit_end && ((`CORNER_LOADER.state != 2'd0) || (`CORNER_LOADER.flight_valid != '0))) begin
         fail("unit_end while the loader holds an SP or reads in flight");
       end
-      if (`CORNER_LOADER.accept && ended && !`CORNER_LOADER.sp_desc.unit_first) begin
-        fail("first SP accepted after unit_end does not open a unit");
+      if (`CORNER_LOADER.accept && (opens_left > 0) && !`CORNER_LOADER.sp_desc.unit_first) begin
+        fail("SP accepted after unit_end does not open a unit");
+      end
+      if (`CORNER_LOADER.unit_end && (accept_cycle >= 0) && (cycle - accept_cycle < QUIET)) begin
+        fail($sformatf("unit_end %0d cycles after an accept, %0d required", cycle - accept_cycle, QUIET));
+      end
+      if (`CORNER_LOADER.accept && (end_cycle >= 0) && (cycle - end_cycle < QUIET)) begin
+        fail($sformatf("SP accepted %0d cycles after unit_end, %0d required", cycle - end_cycle, QUIET));
+      end
+      if (`CORNER_LOADER.unit_end && (accept_cycle >= 0)
+          && (before_end_min < 0 || cycle - accept_cycle < before_end_min)) begin
+        before_end_min = cycle - accept_cycle;
+      end
+      if (`CORNER_LOADER.accept && (end_cycle >= 0) && (cycle - end_cycle < after_end_min || after_end_min < 0)) begin
+        after_end_min = cycle - end_cycle;
       end
       if (`CORNER_LOADER.accept) begin
-        ended = 1'b0;
+        opens_left   = (opens_left > 0) ? opens_left - 1 : 0;
+        accept_cycle = cycle;
       end
       if (`CORNER_LOADER.unit_end) begin
-        ended = 1'b1;
+        opens_left = OPENS;
+        end_cycle  = cycle;
       end
     end
   end
 
   // Summary
   final begin
-    $display("CORNER ends %0d read_samples %0d read_margin_min %0d take_samples %0d take_margin_min %0d violations %0d",
-             ends, read_samples, read_margin_min, take_samples, take_margin_min, violations);
+    $write("CORNER ends %0d read_samples %0d read_margin_min %0d take_samples %0d take_margin_min %0d ", ends,
+           read_samples, read_margin_min, take_samples, take_margin_min);
+    $display("accept_to_end_min %0d end_to_accept_min %0d violations %0d", before_end_min, after_end_min, violations);
   end
 
   `undef CORNER_SEQ
