@@ -176,14 +176,22 @@ corner_margin:
 # The same runs must fail with each margin or environment window required
 # beyond what the runs give, and with two SPs after each unit_end required
 # to open a unit
+CORNER_FAULTS := MARGIN_READ=100000:'slot written [0-9]+ cycles after its copy read, 100000 required' \
+                 MARGIN_TAKE=100000:'accepted [0-9]+ cycles after the copy, 100000 required' \
+                 QUIET=100000:'[0-9]+ cycles after (an accept|unit_end), 100000 required' \
+                 OPENS=2:'does not open a unit'
+
 corner_margin_fault:
-	@for define in MARGIN_READ=100000 MARGIN_TAKE=100000 QUIET=100000 OPENS=2; do \
+	@for fault in $(CORNER_FAULTS); do \
+	  define=$${fault%%:*}; pattern=$${fault#*:}; \
 	  if $(MAKE) --no-print-directory corner_margin CORNER_BUILD=build/corner_margin_fault \
 	       CORNER_DEFINES="-DCORNER_$$define" > build/corner_margin_$${define%=*}.log 2>&1; then \
 	    echo "corner_margin_fault: CORNER_$$define passed"; exit 1; \
 	  fi; \
+	  grep -h -E "corner_margin: .*$$pattern" build/corner_margin_fault/*.log | head -1; \
+	  grep -q -E "corner_margin: .*$$pattern" build/corner_margin_fault/*.log \
+	    || { echo "corner_margin_fault: CORNER_$$define failed without its violation"; exit 1; }; \
 	  echo "corner_margin_fault: CORNER_$$define failed as it must"; \
-	  grep -h 'corner_margin: ' build/corner_margin_fault/*.log | head -2; \
 	done
 
 # ----------------------------------------------------------------------------
