@@ -8,7 +8,7 @@ module corner_margin;
   `define CORNER_SEQ    ipred_tb.dut.u_seq
   `define CORNER_LOADER ipred_tb.dut.u_apred.u_loader
 
-  // A fault run raises the required margins to show that the check fails
+  // Required margins and windows, raised by the fault runs
 `ifdef CORNER_MARGIN_READ
   localparam int READ_MARGIN = `CORNER_MARGIN_READ;
 `else
@@ -55,8 +55,8 @@ module corner_margin;
   int take_samples;
   int read_margin_min = -1;
   int take_margin_min = -1;
-  int before_end_min = -1;
-  int after_end_min  = -1;
+  int before_end_min  = -1;
+  int after_end_min   = -1;
   int violations;
 
   // Template slot of columns 60 to 63 of the ending unit, on each line
@@ -77,9 +77,9 @@ module corner_margin;
       opens_left   = 0;
       accept_cycle = -1;
       end_cycle    = -1;
-      read_owed  = '0;
-      write_owed = '0;
-      write_seen = '0;
+      read_owed    = '0;
+      write_owed   = '0;
+      write_seen   = '0;
     end else begin
 
       // Unit end and the next unit's line-buffer reads
