@@ -17,7 +17,7 @@ export PLATFORM_DIR
         clock_tree global_route detail_route eco eco_bus gds views \
         slice_report check_floorplan equiv early signoff_quick ci check_tests \
         check_tests_slices mutant_proofs tools_check power_sources clock_report clock_report_fault filled_tracks filled_tracks_fault \
-        abstract_check abstract_check_fault sim_checks signoff clean FORCE
+        abstract_check abstract_check_fault sim_checks corner_margin corner_margin_fault signoff clean FORCE
 
 all: detail_place picture slice_report
 
@@ -144,6 +144,55 @@ port_latency:
 	done; \
 	echo "lanes $(LANES)"; \
 	tclsh scripts/trace_table.tcl latency $$dir/workload.log $$dir/vertical.log && test $$failed -eq 0
+
+# Margins of the corner copy at each unit's end over the bench's runs and
+# the shapes run, from a monitor bound into the bench: the next unit's
+# writes into the copied slots after the copy reads, and the next unit's
+# first SP after the copy is in the corner registers. The monitor also
+# asserts the environment that the mutant 93 proof assumes. A violation, a
+# run without the monitor's summary or a run without BENCH PASS fails the
+# target. CORNER_DEFINES tightens the required margins for the fault runs.
+CORNER_LANES   ?= 4
+CORNER_DEFINES ?=
+CORNER_BUILD   ?= build/corner_margin$(CORNER_LANES)
+
+corner_margin:
+	@dir=$(CORNER_BUILD); rm -rf $$dir/*.log; mkdir -p $$dir; \
+	$(TRACE_BUILD) -DIPRED_LANES=$(CORNER_LANES) $(CORNER_DEFINES) --Mdir $$dir/obj -o ipred_tb tb/models/*.sv \
+	  $(BENCH_FILES) tb/corner_margin.sv > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	failed=0; \
+	for run in $(BENCH_RUNS) test=shapes; do \
+	  timeout 600 $$dir/obj/ipred_tb $$(echo +$$run | sed 's/,/ +/g') +keep_going +verilator+error+limit+1000000 \
+	    > $$dir/$$run.log 2>&1 || echo "$$run: exit status $$?"; \
+	  summary=$$(grep -h '^CORNER ' $$dir/$$run.log | tail -1); \
+	  echo "$$run: $$(grep -h '^BENCH' $$dir/$$run.log | tail -1), $${summary:-no CORNER summary}"; \
+	  grep -q '^BENCH PASS' $$dir/$$run.log || failed=1; \
+	  echo "$$summary" | grep -q ' violations 0$$' || failed=1; \
+	  if grep -q 'corner_margin: ' $$dir/$$run.log; then grep -h -m 3 'corner_margin: ' $$dir/$$run.log; failed=1; fi; \
+	done; \
+	echo "lanes $(CORNER_LANES)"; \
+	test $$failed -eq 0
+
+# The same runs must fail with each margin or environment window required
+# beyond what the runs give, and with two SPs after each unit_end required
+# to open a unit
+CORNER_FAULTS := MARGIN_READ=100000:'slot written [0-9]+ cycles after its copy read, 100000 required' \
+                 MARGIN_TAKE=100000:'accepted [0-9]+ cycles after the copy, 100000 required' \
+                 QUIET=100000:'[0-9]+ cycles after (an accept|unit_end), 100000 required' \
+                 OPENS=2:'does not open a unit'
+
+corner_margin_fault:
+	@for fault in $(CORNER_FAULTS); do \
+	  define=$${fault%%:*}; pattern=$${fault#*:}; \
+	  if $(MAKE) --no-print-directory corner_margin CORNER_BUILD=build/corner_margin_fault \
+	       CORNER_DEFINES="-DCORNER_$$define" > build/corner_margin_$${define%=*}.log 2>&1; then \
+	    echo "corner_margin_fault: CORNER_$$define passed"; exit 1; \
+	  fi; \
+	  grep -h -E "corner_margin: .*$$pattern" build/corner_margin_fault/*.log | head -1; \
+	  grep -q -E "corner_margin: .*$$pattern" build/corner_margin_fault/*.log \
+	    || { echo "corner_margin_fault: CORNER_$$define failed without its violation"; exit 1; }; \
+	  echo "corner_margin_fault: CORNER_$$define failed as it must"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -571,8 +620,8 @@ sim_checks: $(BUILD)/global_place.odb
 # 104 had in the draw on the RTL before R27.
 FORMAL_BUILD  := build/formal
 MUTANT_COPIES := $(FORMAL_BUILD)/mutants/apred_array_m5.sv $(FORMAL_BUILD)/mutants/apred_loader_m94.sv \
-                 $(FORMAL_BUILD)/mutants/seq_bank_rd_m104.sv
-MUTANT_PROOFS := m105_bank_rd m105_requests m94_parser m94_first_desc m94_loader m5_project
+                 $(FORMAL_BUILD)/mutants/seq_bank_rd_m104.sv $(FORMAL_BUILD)/mutants/apred_loader_m93.sv
+MUTANT_PROOFS := m105_bank_rd m105_requests m94_parser m94_first_desc m94_loader m5_project m93_loader
 
 $(FORMAL_BUILD)/mutants/apred_array_m5.sv: rtl/apred_array.sv tests/formal/mutate.tcl
 	tclsh tests/formal/mutate.tcl 5 $(@D)
@@ -580,6 +629,8 @@ $(FORMAL_BUILD)/mutants/apred_loader_m94.sv: rtl/apred_loader.sv tests/formal/mu
 	tclsh tests/formal/mutate.tcl 94 $(@D)
 $(FORMAL_BUILD)/mutants/seq_bank_rd_m104.sv: rtl/seq_bank_rd.sv tests/formal/mutate.tcl
 	tclsh tests/formal/mutate.tcl 104 $(@D)
+$(FORMAL_BUILD)/mutants/apred_loader_m93.sv: rtl/apred_loader.sv tests/formal/mutate.tcl
+	tclsh tests/formal/mutate.tcl 93 $(@D)
 
 mutant_proofs: $(MUTANT_COPIES)
 	@failed=0; \
