@@ -668,7 +668,8 @@ SIGNOFF_DIR  := $(or $(SIGNOFF_OUT),build/signoff/ipred)
 SIGNOFF_SPEF := CLOCK_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef CLOCK_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef
 SIGNOFF_RECORD ?=
 OWN_CHECKS := views scan_shift reset_x reset_x_netlist clock_report shapes_cycles filled_tracks scan_shift_fault \
-              reset_x_fault clock_report_fault filled_tracks_fault abstract_check_fault
+              reset_x_fault clock_report_fault filled_tracks_fault abstract_check_fault corner_margin \
+              corner_margin_fault
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	@failed=0; \
 	echo "=== power_sources"; \
