@@ -92,6 +92,8 @@ R40    a4492c2    Synthesis, max      142,201   n/a       n/a       n/a       n/
                   ECO, bus last                 +11.6     0.00      +15.8               0          n/a
 R41    5df264c    Global route        n/a       +6.9      0.00      +10.0     829       n/a        30,105
                   ECO, bus last                 +5.6      0.00      +15.7               0          n/a
+R42    9fc701b    Global route        n/a       +6.9      0.00      +10.0     829       n/a        30,105
+                  ECO, bus last                 +5.6      0.00      +15.7               0          n/a
 R33    see R33    Global route, 0.9   n/a       +10.1     n/a       +10.0     1,711     n/a        n/a
                   Global route, 1.1             +0.7      n/a       +10.0     1,429     n/a        n/a
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
@@ -138,8 +140,11 @@ sign-off IR run with its own record. R40 is ``make signoff`` from a clean
 checkout with synthesis at max effort, stopped in the sign-off run when
 the filled tracks missed setup and CI found the netlist outside the
 outline's utilization. R41 is ``make signoff`` from a clean checkout in the
-outline derived again for R38's RTL, with the bus rounds' area price. R04 (the
-throughput at 4, 8 and 12 lanes), R09, R13, R16, R21 and R27 (the
+outline derived again for R38's RTL, with the bus rounds' area price. R42
+is ``make signoff`` from a clean checkout with the Liberty views' own
+constraints, and it repeated R41's netlist, routed design and figures
+exactly. R04 (the throughput at 4, 8 and 12 lanes), R09, R13, R16, R21
+and R27 (the
 attempts at the loop bound) and R20 (the tests for the surviving mutants)
 are simulation runs with records of their own, and R32 (the loop bound
 against the single reference array) is a simulation and synthesis run
