@@ -364,6 +364,16 @@ module apred_loader
   // (x4, y) is in slot (x4 + y) mod 4, which is also its bank. Column words
   // left of the unit come two rows at a time from the left-column memory,
   // on a channel of their own.
+  //
+  // In the unit's top row the above lines come from the two template
+  // memories, one word a cycle from each: line 0 (y = -3) from the
+  // left-column memory and lines 1 and 2 from the above-line memory. The
+  // column words below them come from the banks. Each slot then keeps its
+  // oldest pending word for each memory and for its bank. Each memory is
+  // given to the first slot that holds a word for it, and that slot offers
+  // this word in place of its bank word, so that the memories work while
+  // the banks do. The choice depends on pending words and registers only.
+  // Corner words come from registers and count as bank words here.
   logic [71:0] left_entry;
 
   always_comb begin
@@ -372,32 +382,59 @@ module apred_loader
     end
   end
 
+  logic             top_row;
   logic [3:0]       slot_any;
   logic [3:0][1:0]  slot_line;
   logic [3:0][6:0]  slot_index;
+  logic [3:0]       bank_any;
+  logic [3:0][1:0]  bank_line;
+  logic [3:0][6:0]  bank_index;
+  logic [1:0][3:0]       memory_any;
+  logic [1:0][3:0][1:0]  memory_line;
+  logic [1:0][3:0][6:0]  memory_index;
+
+  assign top_row = (top_y == 8'sd0);
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic [1:0] residue;
-      slot_any[b]   = 1'b0;
-      slot_line[b]  = 2'd0;
-      slot_index[b] = '0;
+      logic [1:0] memory;
+      bank_any[b]   = 1'b0;
+      bank_line[b]  = 2'd0;
+      bank_index[b] = '0;
+      for (int m = 0; m < 2; m++) begin
+        memory_any[m][b]   = 1'b0;
+        memory_line[m][b]  = 2'd0;
+        memory_index[m][b] = '0;
+      end
       for (int d = 1; d <= 3; d++) begin
         residue = 2'(b) - left_x4[1:0] + 2'(d);
         for (int k = 4; k >= 0; k--) begin
           if (((4 * k + 32'(residue)) < 18) && row_need[d][5'(4 * k + 32'(residue))]) begin
-            slot_any[b]   = 1'b1;
-            slot_line[b]  = 2'(d);
-            slot_index[b] = 7'(4 * k + 32'(residue));
+            if (top_row) begin
+              memory_any[d != 3][b]   = 1'b1;
+              memory_line[d != 3][b]  = 2'(d);
+              memory_index[d != 3][b] = 7'(4 * k + 32'(residue));
+            end else begin
+              bank_any[b]   = 1'b1;
+              bank_line[b]  = 2'(d);
+              bank_index[b] = 7'(4 * k + 32'(residue));
+            end
           end
         end
       end
       residue = 2'(b) - left_x4[1:0];
       for (int q = 17; q >= 0; q--) begin
         if (col_need[{5'(q), residue}] && !left_entry[{5'(q), residue}]) begin
-          slot_any[b]   = 1'b1;
-          slot_line[b]  = 2'd0;
-          slot_index[b] = {5'(q), residue};
+          if (top_row && (q == 0) && (left_x4 >= 0)) begin
+            memory_any[residue != 2'd1][b]   = 1'b1;
+            memory_line[residue != 2'd1][b]  = 2'd0;
+            memory_index[residue != 2'd1][b] = {5'(q), residue};
+          end else begin
+            bank_any[b]   = 1'b1;
+            bank_line[b]  = 2'd0;
+            bank_index[b] = {5'(q), residue};
+          end
         end
       end
     end
@@ -560,6 +597,40 @@ module apred_loader
 
   assign left_slot = left_x4[1:0] + left_pair[1:0];
   assign left_take = (state == LOAD) && (|pair_free) && !(corner_copy && (copy_line == 2'd0));
+
+  // Memory 0 is the left-column memory, which a pending left-column pair
+  // or the corner copy of line 0 uses first; memory 1 is the above-line
+  // memory, which the corner copy of lines 1 and 2 uses first.
+  logic [1:0][3:0] memory_pick;
+
+  always_comb begin
+    logic [1:0] memory_busy;
+    memory_busy[0] = (|pair_any) || (corner_copy && (copy_line == 2'd0));
+    memory_busy[1] = corner_copy && (copy_line != 2'd0);
+    memory_pick    = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (memory_any[0][b] && !memory_busy[0]) begin
+        memory_pick[0][b] = 1'b1;
+        memory_busy[0]    = 1'b1;
+      end else if (memory_any[1][b] && !memory_busy[1]) begin
+        memory_pick[1][b] = 1'b1;
+        memory_busy[1]    = 1'b1;
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      slot_any[b] = bank_any[b] || memory_pick[0][b] || memory_pick[1][b];
+      if (memory_pick[0][b]) begin
+        slot_line[b]  = memory_line[0][b];
+        slot_index[b] = memory_index[0][b];
+      end else if (memory_pick[1][b]) begin
+        slot_line[b]  = memory_line[1][b];
+        slot_index[b] = memory_index[1][b];
+      end else begin
+        slot_line[b]  = bank_line[b];
+        slot_index[b] = bank_index[b];
+      end
+    end
+  end
 
   logic       left2_take;
   logic [6:0] left2_pair;

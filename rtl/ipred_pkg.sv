@@ -12,7 +12,10 @@ package ipred_pkg;
 `else
   localparam int LANES = 4;
 `endif
-  localparam int TCE_LANES = (3 * LANES > 24) ? 3 * LANES : 24;
+  // Template engine filter lanes, eight a job. At 8 and 12 lanes a 4x4 SP
+  // passes the adders in two groups instead of four, so the engine runs
+  // five jobs a cycle there, to keep the loop after it within 28 cycles.
+  localparam int TCE_LANES = (LANES > 4) ? 40 : 24;
   localparam int ITX_MULTS = (4 * LANES > 32) ? 4 * LANES : 32;
 
   // Sample and residual widths
