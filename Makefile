@@ -13,7 +13,7 @@ comma     := ,
 
 export PLATFORM_DIR
 
-.PHONY: model model_selftest cases cases_check lanes_cycles shapes_cycles transform_trace loop_trace port_latency all synth floorplan global_place slice_place detail_place picture \
+.PHONY: model model_selftest cases cases_check lanes_cycles shapes_cycles transform_trace loop_trace port_latency loop_lanes all synth floorplan global_place slice_place detail_place picture \
         clock_tree global_route detail_route eco eco_bus gds views \
         slice_report check_floorplan equiv early signoff_quick ci check_tests \
         check_tests_slices mutant_proofs tools_check power_sources clock_report clock_report_fault filled_tracks filled_tracks_fault \
@@ -144,6 +144,30 @@ port_latency:
 	done; \
 	echo "lanes $(LANES)"; \
 	tclsh scripts/trace_table.tcl latency $$dir/workload.log $$dir/vertical.log && test $$failed -eq 0
+
+# The vertical run, whose left_edge and column_order cases put 16x4 and 4x16
+# SPs after 4x4 SPs in coding-tree order, at each lane count that the
+# specification allows. It runs without +keep_going, so the RTL's loop
+# assertion stops the run. A run without BENCH PASS, with an assertion
+# failure or without both cases passed fails the target.
+LOOP_LANES_LIST ?= 4 8 12
+
+loop_lanes:
+	@failed=0; \
+	for lanes in $(LOOP_LANES_LIST); do \
+	  dir=build/loop_lanes$$lanes; rm -rf $$dir/*.log; mkdir -p $$dir; \
+	  $(TRACE_BUILD) -DIPRED_LANES=$$lanes --Mdir $$dir/obj -o ipred_tb tb/models/*.sv $(BENCH_FILES) \
+	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	  timeout 600 $$dir/obj/ipred_tb +test=vertical > $$dir/vertical.log 2>&1 || echo "lanes $$lanes: exit status $$?"; \
+	  echo "lanes $$lanes: $$(grep -h '^BENCH' $$dir/vertical.log | tail -1), $$(grep -c 'Assertion failed in ipred_tb.dut' $$dir/vertical.log) RTL assertion failures"; \
+	  grep -h -m 3 'Assertion failed in ipred_tb.dut' $$dir/vertical.log; \
+	  grep -q '^BENCH PASS' $$dir/vertical.log || failed=1; \
+	  test $$(grep -c 'Assertion failed in ipred_tb.dut' $$dir/vertical.log) -eq 0 || failed=1; \
+	  for case in left_edge column_order; do \
+	    grep -q "case $$case passed" $$dir/vertical.log || { echo "lanes $$lanes: case $$case did not pass"; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed -eq 0
 
 # Margins of the corner copy at each unit's end over the bench's runs and
 # the shapes run, from a monitor bound into the bench: the next unit's
@@ -694,8 +718,8 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	test $$failed -eq 0
 
 # Continuous integration: every step runs, and a summary line closes it
-CI_STEPS := tools_check model_selftest cases_check signoff_quick global_place equiv early check_floorplan check_tests \
-            sim_checks
+CI_STEPS := tools_check model_selftest cases_check loop_lanes signoff_quick global_place equiv early check_floorplan \
+            check_tests sim_checks
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

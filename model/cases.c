@@ -749,6 +749,30 @@ static void build_left_edge(struct builder *builder)
   }
 }
 
+// The top half of each unit in 4x16 CUs in coding-tree order, alternately
+// unsplit and split into four 4x4 SPs, so that 4x16 SPs that read the whole
+// left column and the above lines follow 4x4 SPs. The units are in picture
+// row 1, with the above line available, and the second and third have the
+// left unit available.
+static void build_column_order(struct builder *builder)
+{
+  builder->picture_width = 3;
+  builder->zero_percent = 10;
+  builder->extreme_percent = 0;
+  for (int ux = 0; ux < 3; ux++) {
+    put_unit_flags(builder, ux, 1, ux > 0, 1, ux > 0, ux < 2);
+    for (int i = 0; i < 32; i++) {
+      int x = 32 * (i / 16) + 4 * ((i % 16) / 2);
+      int y = 16 * (i % 2);
+      struct cu_header header = make_cu(x, y, 4, 16, i % 2 ? ISP_HORIZONTAL : ISP_NONE);
+      random_modes(&builder->rng, header.mode, 0);
+      random_types(&builder->rng, &header);
+      header.last = i == 31;
+      put_cu(builder, &header, STYLE_MIXED);
+    }
+  }
+}
+
 static void put_dropped_cu(struct builder *builder, struct cu_header header)
 {
   random_types(&builder->rng, &header);
@@ -950,7 +974,11 @@ static const struct case_def cases[] = {
   { "left_edge", 0xF001, 0, build_left_edge,
     "Units (0,0) (1,0) (2,0), the top half of each in 16x4 CUs in coding-tree order, "
     "alternately unsplit and split into four 4x4 SPs, the left unit available for the "
-    "second and third" }
+    "second and third" },
+  { "column_order", 0xF101, 0, build_column_order,
+    "Units (0,1) (1,1) (2,1) of a 3-unit-wide picture, the top half of each in 4x16 CUs in "
+    "coding-tree order, alternately unsplit and split into four 4x4 SPs, the above line "
+    "available and the left unit available for the second and third" }
 };
 
 const int case_count = (int)(sizeof cases / sizeof cases[0]);

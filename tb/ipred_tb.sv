@@ -556,14 +556,18 @@ module ipred_tb;
     end
   endtask
 
-  // The 4x16 SPs, then 16x4 SPs at the left unit edge after 4x4 SPs, which
-  // must also meet the loop bound
+  // The 4x16 SPs, then 16x4 and 4x16 SPs after 4x4 SPs in coding-tree
+  // order, which must also meet the loop bound
   task automatic test_vertical();
     test_throughput("vertical", "vertical_unit_cycles");
 
     odd_delay();
     pulse_core_reset("between cases");
     run_case("left_edge", "fast");
+
+    odd_delay();
+    pulse_core_reset("between cases");
+    run_case("column_order", "fast");
   endtask
 
   // ==========================================================================
