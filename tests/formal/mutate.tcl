@@ -20,7 +20,7 @@ set mutants {
   }
   93 {
     rtl/apred_loader.sv apred_loader {
-      719
+      790
       {      if (accept && sp_desc.unit_first) begin}
       {      if (!(accept && sp_desc.unit_first)) begin}
     }
