@@ -9,8 +9,8 @@
 
 set start_utilization  0.54
 set aspect_ratio       1.6
-set die_width          277.344    ;# um, fixed at RTL freeze (R38's RTL)
-set die_height         173.340
+set die_width          279.072    ;# um, fixed at RTL freeze (R43's RTL)
+set die_height         174.420
 set core_margin        1.08       ;# 4 rows and 20 sites
 set row_height         0.27
 set site_width         0.054
