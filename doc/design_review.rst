@@ -19,9 +19,10 @@ the plan, S1 to S4 from a second review.
 ====  ===========================================  ========  ==========================================  ==========================================
 No.   Failing case                                 Severity  Fix or reason for none                      Covered by
 ====  ===========================================  ========  ==========================================  ==========================================
-R1    Template engine at 3 LANES and transform     High      Template engine at max(24, 3 LANES)         Bench run ``test=workload``; cycle runs at
-      at 4 LANES multipliers miss                            filter lanes, transform at max(32,          LANES 4 and 12 (``make lanes_cycles``)
-      4 (28 + 64 / LANES) for LANES below 7                  4 LANES) multipliers a stage
+R1    Template engine at 3 LANES and transform     High      Template engine at 24 filter lanes at 4     Bench run ``test=workload``; cycle runs at
+      at 4 LANES multipliers miss                            LANES and 40 at 8 and 12 (run R43, for      LANES 4, 8 and 12 (``make lanes_cycles``);
+      4 (28 + 64 / LANES) for LANES below 7                  the loop after a 4x4 SP), transform at      the vertical run at the three lane counts
+                                                             max(32, 4 LANES) multipliers a stage        (``make loop_lanes``)
 R2    A 32x4 SP's 72-sample template predicted     High      Planned: template samples predicted as      RTL loop assertion in the random runs; it
       after the last row overruns the 28-cycle               soon as their references exist. Built in    fires, listed as open. The edges run
       loop                                                   part (R21, R27): prediction waits for no    passes it from R38 on, the malformed and

@@ -47,7 +47,8 @@ Instance      Function                                               Size
 ============  =====================================================  ===========================
 ``u_seq``     Parser, SP scheduling, line-buffer client, sample      Control
               output, APB registers and clock-domain crossings
-``u_tce``     Template prediction, SATD, ranking, fusion weights     max(24, 3 LANES) filter lanes
+``u_tce``     Template prediction, SATD, ranking, fusion weights     24 filter lanes at LANES 4, 40
+                                                                     at 8 and 12
 ``u_apred``   Reference array, SP prediction, fusion                 2 LANES filter lanes
 ``u_itx``     Two-stage inverse transform                            max(32, 4 LANES) multipliers a stage
 ``u_recon``   Residual buffer, clipped adders, banks, edge           LANES adders
@@ -278,23 +279,26 @@ prediction, SATD, ranking, fusion weights, prediction and the clipped add
 of the next SP's first samples. It is bounded at 28 cycles from one SP's
 last sample group leaving the adder to the next SP's first group leaving
 it, across CU boundaries too. A 16x16 CU split into four 16x4 SPs then
-takes at most 4 (28 + 64 / LANES) cycles, 144 at eight lanes.
+takes at most 4 (28 + 64 / LANES) cycles, 144 at eight lanes. On the RTL
+of run R43, ``make lanes_cycles`` gives 145, 130 and 130 cycles a CU at 4,
+8 and 12 lanes in the workload run, against 176, 144 and 133 allowed, and
+160, 130 and 130 with the CUs split into 4x16 SPs.
 
 The bound can be checked at the sample port from the latency between an
 SP's last group leaving the adder and its first sample beat leaving the
 port. With the output ready it is 9 cycles, or 8 for an SP four samples
 wide, which needs one bank word a beat. The output shares its bank read
 port with the write-back and with SPs that finished just before, so a beat
-can wait longer. The latency that ``make port_latency`` measures on R38's
-RTL over the workload and vertical runs is given in the following table,
-as least, most frequent and most cycles.
+can wait longer. The latency that ``make port_latency`` measures on the
+RTL of R43 over the workload and vertical runs is given in the following
+table, as least, most frequent and most cycles.
 
 ==========  ==========  ==========  ==========
 SP shape    4 lanes     8 lanes     12 lanes
 ==========  ==========  ==========  ==========
-4x4         8, 8, 8     8, 8, 19    8, 8, 23
-4x16        8, 8, 14    8, 8, 18    8, 8, 25
-16x4        9, 9, 12    9, 9, 12    9, 9, 12
+4x4         8, 8, 9     8, 8, 23    8, 8, 23
+4x16        8, 8, 14    8, 8, 22    8, 8, 23
+16x4        9, 9, 12    9, 9, 14    9, 9, 19
 ==========  ==========  ==========  ==========
 
 Template samples are predicted as soon as their reference samples are in
@@ -303,10 +307,11 @@ Only the template samples that need its last rows or columns remain inside
 the loop. The worst case is a 32x4 SP. Its template of 72 samples can be
 predicted once the previous SP's second row is written, 8 cycles before its
 last group, so its 432 sample-modes at 24 filter lanes end 12 cycles after
-that group. The budget at eight lanes is given in the following table.
+that group. The budget at four lanes, where the engine has 24 filter lanes,
+is given in the following table.
 
 ==========================================  ===========================
-Loop step (32x4 SPs, eight lanes)           Cycles after the last group
+Loop step (32x4 SPs, four lanes)            Cycles after the last group
 ==========================================  ===========================
 Edge write into the reference array         1
 Template prediction tail                    12
@@ -336,30 +341,45 @@ its residuals. Its bank reads therefore wait until that SP has left the
 adders, because until then the banks do not hold its samples, and only the
 SP just before is captured from the adders. An SP at the unit's left edge
 below the unit's top row reads two pairs of left-column rows a cycle, one
-from each template macro.
+from each template macro. An SP in the unit's top row reads its above
+lines from the two template macros, line 0 from the left-column macro and
+lines 1 and 2 from the above-line macro, while its column words come from
+the banks: each macro serves the first read slot that holds a word for it
+in the same cycle as the other slots read their banks.
 
-The loop measured by ``make loop_trace`` on R38's RTL is given in the
-following table, over the 12 bench runs and the shapes run at four lanes.
-The 16x4 and 4x16 SPs of the throughput goal stay within the bound, and
-larger SPs miss it (design review, R2, listed as open). A large SP after a
+At 8 and 12 lanes a 4x4 SP passes the adders in two groups instead of four,
+so the next SP's reads end nearer to its last group. The template engine
+therefore runs five jobs of eight filter lanes a cycle there, against three
+at four lanes.
+
+The loop measured by ``make loop_trace`` on the RTL of run R43 (commit
+``73b217c``) is given in the following table, over the 12 bench runs and
+the shapes run, as SPs counted, SPs over 28 cycles and worst cycles at
+each lane count. The vertical run holds the ``left_edge`` and
+``column_order`` cases, which put 16x4 and 4x16 SPs after 4x4 SPs in
+coding-tree order. The 16x4 and 4x16 SPs of the throughput goal, and every
+SP of up to 64 samples, stay within the bound at 4, 8 and 12 lanes.
+Larger SPs miss it (design review, R2, listed as open). A large SP after a
 small one is taken by the loader only once the small SP has gone to the
 predictor, and its reads end after the small SP's last group.
 
-=============  ======  ===========  ===========
-SP shape       Loops   Over 28      Worst
-=============  ======  ===========  ===========
-32x4           17      14           40
-16x8           20      2            37
-8x16           6       4            31
-4x32           8       0            28
-8x32           2       0            24
-16x4, 4x16     1,435   0            27
-Others         1,572   0            25
-=============  ======  ===========  ===========
+=============  ===================  ===================  ===================
+SP shape       4 lanes              8 lanes              12 lanes
+=============  ===================  ===================  ===================
+32x4           17, 14, 40           12, 8, 35            13, 8, 35
+16x8           20, 2, 33            13, 2, 31            14, 2, 31
+8x16           6, 2, 31             6, 4, 29             4, 4, 29
+4x32           8, 0, 28             7, 0, 27             5, 2, 29
+8x32           2, 0, 24             2, 0, 22             2, 0, 28
+16x4, 4x16     1,479, 0, 28         392, 0, 27           326, 0, 27
+Others         1,763, 0, 25         1,709, 0, 25         1,692, 0, 27
+=============  ===================  ===================  ===================
 
-At eight lanes, which the block is not built with, 16x4 SPs at the unit's
-left edge after the 4x4 SPs of the CU before take 29 cycles, and 4x32 SPs
-right below a 4x16 one take up to 34.
+``make loop_lanes`` runs the vertical run at each of the three lane counts
+without going past the RTL's loop assertion. On the RTL before R43 it
+failed at all three: the ``column_order`` case took up to 30, 32 and 30
+cycles at 4, 8 and 12 lanes, and at 8 lanes the ``left_edge`` case took
+29.
 
 Loops are counted for SPs whose first group waited neither for residuals
 nor for left-column room. No 16x16 SP is counted, because each one waits
@@ -680,4 +700,8 @@ the above-left availability and corner of held-over units, and the loop of
 SPs at the unit's left edge. Synthesized at max effort (run R40), that RTL
 filled 53.46% of R27's outline, so the outline was derived again by the
 same rule: 277.344 x 173.340 um, with a core of 275.184 x 171.180 um
-(1.6000:1 at 53.96%).
+(1.6000:1 at 53.96%). Run R43 changed the loader's read order and the
+template engine's job count above four lanes for the sub-partition loop at
+every lane count. Its netlist filled 54.57% of that outline, so the
+outline was derived again by the same rule: 279.072 x 174.420 um, with a
+core of 276.912 x 172.260 um (1.6000:1 at 53.89%).
