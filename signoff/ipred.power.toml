@@ -148,37 +148,37 @@ sources.VDD = [
   ["M9", 82.980, 75.000],
   ["M9", 82.980, 83.000],
   ["M9", 67.380, 167.000],
-  ["M9", 67.380, 173.340],
+  ["M9", 67.380, 174.420],
   ["M9", 68.420, 167.000],
-  ["M9", 68.420, 173.340],
+  ["M9", 68.420, 174.420],
   ["M9", 69.460, 167.000],
-  ["M9", 69.460, 173.340],
+  ["M9", 69.460, 174.420],
   ["M9", 70.500, 167.000],
-  ["M9", 70.500, 173.340],
+  ["M9", 70.500, 174.420],
   ["M9", 71.540, 167.000],
-  ["M9", 71.540, 173.340],
+  ["M9", 71.540, 174.420],
   ["M9", 72.580, 167.000],
-  ["M9", 72.580, 173.340],
+  ["M9", 72.580, 174.420],
   ["M9", 73.620, 167.000],
-  ["M9", 73.620, 173.340],
+  ["M9", 73.620, 174.420],
   ["M9", 74.660, 167.000],
-  ["M9", 74.660, 173.340],
+  ["M9", 74.660, 174.420],
   ["M9", 75.700, 167.000],
-  ["M9", 75.700, 173.340],
+  ["M9", 75.700, 174.420],
   ["M9", 76.740, 167.000],
-  ["M9", 76.740, 173.340],
+  ["M9", 76.740, 174.420],
   ["M9", 77.780, 167.000],
-  ["M9", 77.780, 173.340],
+  ["M9", 77.780, 174.420],
   ["M9", 78.820, 167.000],
-  ["M9", 78.820, 173.340],
+  ["M9", 78.820, 174.420],
   ["M9", 79.860, 167.000],
-  ["M9", 79.860, 173.340],
+  ["M9", 79.860, 174.420],
   ["M9", 80.900, 167.000],
-  ["M9", 80.900, 173.340],
+  ["M9", 80.900, 174.420],
   ["M9", 81.940, 167.000],
-  ["M9", 81.940, 173.340],
+  ["M9", 81.940, 174.420],
   ["M9", 82.980, 167.000],
-  ["M9", 82.980, 173.340],
+  ["M9", 82.980, 174.420],
   ["M9", 117.300, 17.000],
   ["M9", 117.300, 25.000],
   ["M9", 117.300, 33.000],
@@ -324,37 +324,37 @@ sources.VDD = [
   ["M9", 182.820, 75.000],
   ["M9", 182.820, 83.000],
   ["M9", 167.220, 167.000],
-  ["M9", 167.220, 173.340],
+  ["M9", 167.220, 174.420],
   ["M9", 168.260, 167.000],
-  ["M9", 168.260, 173.340],
+  ["M9", 168.260, 174.420],
   ["M9", 169.300, 167.000],
-  ["M9", 169.300, 173.340],
+  ["M9", 169.300, 174.420],
   ["M9", 170.340, 167.000],
-  ["M9", 170.340, 173.340],
+  ["M9", 170.340, 174.420],
   ["M9", 171.380, 167.000],
-  ["M9", 171.380, 173.340],
+  ["M9", 171.380, 174.420],
   ["M9", 172.420, 167.000],
-  ["M9", 172.420, 173.340],
+  ["M9", 172.420, 174.420],
   ["M9", 173.460, 167.000],
-  ["M9", 173.460, 173.340],
+  ["M9", 173.460, 174.420],
   ["M9", 174.500, 167.000],
-  ["M9", 174.500, 173.340],
+  ["M9", 174.500, 174.420],
   ["M9", 175.540, 167.000],
-  ["M9", 175.540, 173.340],
+  ["M9", 175.540, 174.420],
   ["M9", 176.580, 167.000],
-  ["M9", 176.580, 173.340],
+  ["M9", 176.580, 174.420],
   ["M9", 177.620, 167.000],
-  ["M9", 177.620, 173.340],
+  ["M9", 177.620, 174.420],
   ["M9", 178.660, 167.000],
-  ["M9", 178.660, 173.340],
+  ["M9", 178.660, 174.420],
   ["M9", 179.700, 167.000],
-  ["M9", 179.700, 173.340],
+  ["M9", 179.700, 174.420],
   ["M9", 180.740, 167.000],
-  ["M9", 180.740, 173.340],
+  ["M9", 180.740, 174.420],
   ["M9", 181.780, 167.000],
-  ["M9", 181.780, 173.340],
+  ["M9", 181.780, 174.420],
   ["M9", 182.820, 167.000],
-  ["M9", 182.820, 173.340],
+  ["M9", 182.820, 174.420],
   ["M9", 217.140, 17.000],
   ["M9", 217.140, 25.000],
   ["M9", 217.140, 33.000],
@@ -478,24 +478,34 @@ sources.VDD = [
   ["M9", 275.380, 67.000],
   ["M9", 275.380, 75.000],
   ["M9", 275.380, 83.000],
+  ["M9", 276.420, 67.000],
+  ["M9", 276.420, 75.000],
+  ["M9", 276.420, 83.000],
+  ["M9", 277.460, 67.000],
+  ["M9", 277.460, 75.000],
+  ["M9", 277.460, 83.000],
   ["M9", 267.060, 167.000],
-  ["M9", 267.060, 173.340],
+  ["M9", 267.060, 174.420],
   ["M9", 268.100, 167.000],
-  ["M9", 268.100, 173.340],
+  ["M9", 268.100, 174.420],
   ["M9", 269.140, 167.000],
-  ["M9", 269.140, 173.340],
+  ["M9", 269.140, 174.420],
   ["M9", 270.180, 167.000],
-  ["M9", 270.180, 173.340],
+  ["M9", 270.180, 174.420],
   ["M9", 271.220, 167.000],
-  ["M9", 271.220, 173.340],
+  ["M9", 271.220, 174.420],
   ["M9", 272.260, 167.000],
-  ["M9", 272.260, 173.340],
+  ["M9", 272.260, 174.420],
   ["M9", 273.300, 167.000],
-  ["M9", 273.300, 173.340],
+  ["M9", 273.300, 174.420],
   ["M9", 274.340, 167.000],
-  ["M9", 274.340, 173.340],
+  ["M9", 274.340, 174.420],
   ["M9", 275.380, 167.000],
-  ["M9", 275.380, 173.340],
+  ["M9", 275.380, 174.420],
+  ["M9", 276.420, 167.000],
+  ["M9", 276.420, 174.420],
+  ["M9", 277.460, 167.000],
+  ["M9", 277.460, 174.420],
 ]
 sources.VSS = [
   ["M9", 17.980, 67.000],
@@ -544,35 +554,35 @@ sources.VSS = [
   ["M9", 32.540, 75.000],
   ["M9", 32.540, 83.000],
   ["M9", 17.980, 167.000],
-  ["M9", 17.980, 173.340],
+  ["M9", 17.980, 174.420],
   ["M9", 19.020, 167.000],
-  ["M9", 19.020, 173.340],
+  ["M9", 19.020, 174.420],
   ["M9", 20.060, 167.000],
-  ["M9", 20.060, 173.340],
+  ["M9", 20.060, 174.420],
   ["M9", 21.100, 167.000],
-  ["M9", 21.100, 173.340],
+  ["M9", 21.100, 174.420],
   ["M9", 22.140, 167.000],
-  ["M9", 22.140, 173.340],
+  ["M9", 22.140, 174.420],
   ["M9", 23.180, 167.000],
-  ["M9", 23.180, 173.340],
+  ["M9", 23.180, 174.420],
   ["M9", 24.220, 167.000],
-  ["M9", 24.220, 173.340],
+  ["M9", 24.220, 174.420],
   ["M9", 25.260, 167.000],
-  ["M9", 25.260, 173.340],
+  ["M9", 25.260, 174.420],
   ["M9", 26.300, 167.000],
-  ["M9", 26.300, 173.340],
+  ["M9", 26.300, 174.420],
   ["M9", 27.340, 167.000],
-  ["M9", 27.340, 173.340],
+  ["M9", 27.340, 174.420],
   ["M9", 28.380, 167.000],
-  ["M9", 28.380, 173.340],
+  ["M9", 28.380, 174.420],
   ["M9", 29.420, 167.000],
-  ["M9", 29.420, 173.340],
+  ["M9", 29.420, 174.420],
   ["M9", 30.460, 167.000],
-  ["M9", 30.460, 173.340],
+  ["M9", 30.460, 174.420],
   ["M9", 31.500, 167.000],
-  ["M9", 31.500, 173.340],
+  ["M9", 31.500, 174.420],
   ["M9", 32.540, 167.000],
-  ["M9", 32.540, 173.340],
+  ["M9", 32.540, 174.420],
   ["M9", 67.900, 17.000],
   ["M9", 67.900, 25.000],
   ["M9", 67.900, 33.000],
@@ -709,35 +719,35 @@ sources.VSS = [
   ["M9", 132.380, 75.000],
   ["M9", 132.380, 83.000],
   ["M9", 117.820, 167.000],
-  ["M9", 117.820, 173.340],
+  ["M9", 117.820, 174.420],
   ["M9", 118.860, 167.000],
-  ["M9", 118.860, 173.340],
+  ["M9", 118.860, 174.420],
   ["M9", 119.900, 167.000],
-  ["M9", 119.900, 173.340],
+  ["M9", 119.900, 174.420],
   ["M9", 120.940, 167.000],
-  ["M9", 120.940, 173.340],
+  ["M9", 120.940, 174.420],
   ["M9", 121.980, 167.000],
-  ["M9", 121.980, 173.340],
+  ["M9", 121.980, 174.420],
   ["M9", 123.020, 167.000],
-  ["M9", 123.020, 173.340],
+  ["M9", 123.020, 174.420],
   ["M9", 124.060, 167.000],
-  ["M9", 124.060, 173.340],
+  ["M9", 124.060, 174.420],
   ["M9", 125.100, 167.000],
-  ["M9", 125.100, 173.340],
+  ["M9", 125.100, 174.420],
   ["M9", 126.140, 167.000],
-  ["M9", 126.140, 173.340],
+  ["M9", 126.140, 174.420],
   ["M9", 127.180, 167.000],
-  ["M9", 127.180, 173.340],
+  ["M9", 127.180, 174.420],
   ["M9", 128.220, 167.000],
-  ["M9", 128.220, 173.340],
+  ["M9", 128.220, 174.420],
   ["M9", 129.260, 167.000],
-  ["M9", 129.260, 173.340],
+  ["M9", 129.260, 174.420],
   ["M9", 130.300, 167.000],
-  ["M9", 130.300, 173.340],
+  ["M9", 130.300, 174.420],
   ["M9", 131.340, 167.000],
-  ["M9", 131.340, 173.340],
+  ["M9", 131.340, 174.420],
   ["M9", 132.380, 167.000],
-  ["M9", 132.380, 173.340],
+  ["M9", 132.380, 174.420],
   ["M9", 167.740, 17.000],
   ["M9", 167.740, 25.000],
   ["M9", 167.740, 33.000],
@@ -874,35 +884,35 @@ sources.VSS = [
   ["M9", 232.220, 75.000],
   ["M9", 232.220, 83.000],
   ["M9", 217.660, 167.000],
-  ["M9", 217.660, 173.340],
+  ["M9", 217.660, 174.420],
   ["M9", 218.700, 167.000],
-  ["M9", 218.700, 173.340],
+  ["M9", 218.700, 174.420],
   ["M9", 219.740, 167.000],
-  ["M9", 219.740, 173.340],
+  ["M9", 219.740, 174.420],
   ["M9", 220.780, 167.000],
-  ["M9", 220.780, 173.340],
+  ["M9", 220.780, 174.420],
   ["M9", 221.820, 167.000],
-  ["M9", 221.820, 173.340],
+  ["M9", 221.820, 174.420],
   ["M9", 222.860, 167.000],
-  ["M9", 222.860, 173.340],
+  ["M9", 222.860, 174.420],
   ["M9", 223.900, 167.000],
-  ["M9", 223.900, 173.340],
+  ["M9", 223.900, 174.420],
   ["M9", 224.940, 167.000],
-  ["M9", 224.940, 173.340],
+  ["M9", 224.940, 174.420],
   ["M9", 225.980, 167.000],
-  ["M9", 225.980, 173.340],
+  ["M9", 225.980, 174.420],
   ["M9", 227.020, 167.000],
-  ["M9", 227.020, 173.340],
+  ["M9", 227.020, 174.420],
   ["M9", 228.060, 167.000],
-  ["M9", 228.060, 173.340],
+  ["M9", 228.060, 174.420],
   ["M9", 229.100, 167.000],
-  ["M9", 229.100, 173.340],
+  ["M9", 229.100, 174.420],
   ["M9", 230.140, 167.000],
-  ["M9", 230.140, 173.340],
+  ["M9", 230.140, 174.420],
   ["M9", 231.180, 167.000],
-  ["M9", 231.180, 173.340],
+  ["M9", 231.180, 174.420],
   ["M9", 232.220, 167.000],
-  ["M9", 232.220, 173.340],
+  ["M9", 232.220, 174.420],
   ["M9", 267.580, 17.000],
   ["M9", 267.580, 25.000],
   ["M9", 267.580, 33.000],
@@ -930,6 +940,12 @@ sources.VSS = [
   ["M9", 275.900, 17.000],
   ["M9", 275.900, 25.000],
   ["M9", 275.900, 33.000],
+  ["M9", 276.940, 17.000],
+  ["M9", 276.940, 25.000],
+  ["M9", 276.940, 33.000],
+  ["M9", 277.980, 17.000],
+  ["M9", 277.980, 25.000],
+  ["M9", 277.980, 33.000],
   ["M9", 267.580, 117.000],
   ["M9", 267.580, 125.000],
   ["M9", 267.580, 133.000],
@@ -957,4 +973,10 @@ sources.VSS = [
   ["M9", 275.900, 117.000],
   ["M9", 275.900, 125.000],
   ["M9", 275.900, 133.000],
+  ["M9", 276.940, 117.000],
+  ["M9", 276.940, 125.000],
+  ["M9", 276.940, 133.000],
+  ["M9", 277.980, 117.000],
+  ["M9", 277.980, 125.000],
+  ["M9", 277.980, 133.000],
 ]
