@@ -94,6 +94,9 @@ R41    5df264c    Global route        n/a       +6.9      0.00      +10.0     82
                   ECO, bus last                 +5.6      0.00      +15.7               0          n/a
 R42    9fc701b    Global route        n/a       +6.9      0.00      +10.0     829       n/a        30,105
                   ECO, bus last                 +5.6      0.00      +15.7               0          n/a
+R43    1e5fd39    Synthesis, max      145,626   n/a       n/a       n/a       n/a       not run    25,548
+                  Global route                  +1.1      0.00      +10.0     622       n/a        29,876
+                  ECO, bus last                 +5.3      0.00      +16.4               0          n/a
 R33    see R33    Global route, 0.9   n/a       +10.1     n/a       +10.0     1,711     n/a        n/a
                   Global route, 1.1             +0.7      n/a       +10.0     1,429     n/a        n/a
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
@@ -143,7 +146,10 @@ outline's utilization. R41 is ``make signoff`` from a clean checkout in the
 outline derived again for R38's RTL, with the bus rounds' area price. R42
 is ``make signoff`` from a clean checkout with the Liberty views' own
 constraints, and it repeated R41's netlist, routed design and figures
-exactly. R04 (the throughput at 4, 8 and 12 lanes), R09, R13, R16, R21
+exactly. R43 is ``make signoff`` from a clean checkout of the RTL mended
+for the sub-partition loop at 4, 8 and 12 lanes, in an outline derived
+again for it, and its record also gives the loop traces at the three lane
+counts. R04 (the throughput at 4, 8 and 12 lanes), R09, R13, R16, R21
 and R27 (the
 attempts at the loop bound) and R20 (the tests for the surviving mutants)
 are simulation runs with records of their own, and R32 (the loop bound
