@@ -182,15 +182,20 @@ Power, workload                             102.8 mW            101.8 mW
 The worst setup path moved from the template cost engine to the
 transform's horizontal lanes. The mutant draw of R43's RTL leaves 6, 93,
 94, 95, 96 and 106. Five are the sites of R38's 6, 93, 95, 108 and 105.
-94 is new: it holds at 0 the condition under which a slot's pending
-template-macro word gets its read, in the logic that R43 changed. The
-draw ran it on random seed 2 alone, where it survived. The same edit made
-by hand in the RTL, for all four slots and for each slot alone, fails the
-workload and vertical runs, and random seed 2 too for all slots and for
-slot 0 (the only ones run there), so the term that the draw's mutant
-changes is narrower than the RTL's condition and is not yet identified.
-Survivor 96 is R26's 109: for one slot and one entry of a left-edge SP a
-spurious read that moves transfers but no data.
+94 is new, in the logic that R43 changed. The sign-off names it as the
+condition of the template-macro issue held at 0, and the draw ran it on
+random seed 2 alone, where it survived. That whole condition made 0 by
+hand in the RTL, for all four slots and for each slot alone, fails the
+workload and vertical runs, and random seed 2 for all slots and for slot
+0, the two run there. So the netlist was read: the mutant gates one use of
+the condition only, the update of the above-line macro's taken flag after
+one slot, and leaves that slot's own read as it is. The read choice of R43
+gives each template macro to at most one slot a cycle, and only that
+slot's word comes from it, so no later slot in the chain can want the
+macro and the flag changes nothing. The mutant is therefore equivalent, by
+this reading of the netlist; it is not proved, and no test can tell it
+apart. Survivor 96 is R26's 109: for one slot and one entry of a left-edge
+SP a spurious read that moves transfers but no data.
 
 The project's own checks gave the following. The clock report fails its
 bar, so ``make signoff`` ended with ``sign-off: 1 steps failed``; every
@@ -235,7 +240,7 @@ seconds; on ``1e5fd39`` it had passed the same 11 steps.
 The clock skew over all registers is over its budget at both corners and
 stays open. Balancing it needs a new layout run, from the clock tree or
 the balance step on, and a sign-off run after it, which did not fit in
-this run's session. Survivor 94 is not yet explained or covered. The
+this run's session. Survivor 94 is equivalent by a reading of the netlist, not by a proof. The
 loop bound for SPs over 64 samples still holds bench and coverage open,
 the overflow at global route stays open at 622 tracks, and the
 orientation step still fails on the global placement, which CI does not
