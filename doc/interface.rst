@@ -120,6 +120,8 @@ of height H / 4 when H is 16 or 32. A vertical split divides W in the same
 way. A CU without split is one SP. Every SP is followed by its W x H
 coefficients, eight a beat (coefficient i in bits 16i+15 to 16i), in raster
 order of the SP's transform block. The SPs of a CU follow in order.
+Within a unit the CUs must arrive in decoding order. The block does not
+check it, and the outcome of any other order is undefined.
 
 3.2 Sample beats
 ----------------
