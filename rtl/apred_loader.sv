@@ -120,7 +120,13 @@ module apred_loader
 
   logic copy_busy;
 
-  assign sp_ready = (state == IDLE) && !copy_busy;
+  // The next SP is taken in the cycle in which the SP before it is copied
+  // to the predictor, as well as in IDLE. The array changes for it no
+  // earlier than the end of PREP, so a job of the copied SP that reads its
+  // template up to two cycles after the release still finds it.
+  logic early_take;
+
+  assign sp_ready = ((state == IDLE) || early_take) && !copy_busy;
   assign accept   = sp_valid && sp_ready;
 
   apred_ctx u_ctx (
@@ -193,8 +199,12 @@ module apred_loader
   // new rows at the far end, and the corner block again for its rows. The
   // template block is read again too. The distance-2 column holds entries
   // 4 to 35 alone, so its top block is never shifted in, and after eight
-  // shifts its template rows would be stale.
-  assign shift_col = accept && have_sp && !sp_desc.unit_first && (sp_desc.x4 == cur_desc.x4)
+  // shifts its template rows would be stale. The array shifts at the end of
+  // PREP, after the SP before has left it.
+  logic shift_take;
+
+  assign shift_col  = (state == PREP) && shifted;
+  assign shift_take = accept && have_sp && !sp_desc.unit_first && (sp_desc.x4 == cur_desc.x4)
                   && (sp_desc.log2w == cur_desc.log2w) && (sp_desc.log2h == cur_desc.log2h)
                   && (cur_desc.log2h == 2'd0) && (sp_desc.y4 == cur_desc.y4 + 4'd1);
 
@@ -228,7 +238,7 @@ module apred_loader
       end
 
       if (accept) begin
-        shifted        <= shift_col;
+        shifted        <= shift_take;
         cur_desc       <= sp_desc;
         cur_tag        <= cur_tag + 2'd1;
         have_sp        <= 1'b1;
@@ -246,7 +256,7 @@ module apred_loader
       unique case (state)
         IDLE:    state <= accept ? PREP : IDLE;
         PREP:    state <= LOAD;
-        default: state <= copy ? IDLE : LOAD;
+        default: state <= accept ? PREP : copy ? IDLE : LOAD;
       endcase
     end
   end
@@ -1207,6 +1217,7 @@ module apred_loader
   assign tc_start = (subst3_done || (subst_done && !subst1_started)) && !tc_started && reads_done
                  && rank_free && tc_free && (tc_final || early);
   assign copy     = subst1_done && released && copy_free;
+  assign early_take = (state == LOAD) && copy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
