@@ -20,17 +20,17 @@ set mutants {
   }
   93 {
     rtl/apred_loader.sv apred_loader {
-      790
+      800
       {      if (accept && sp_desc.unit_first) begin}
       {      if (!(accept && sp_desc.unit_first)) begin}
     }
   }
   94 {
     rtl/apred_loader.sv apred_loader {
-      230
+      240
       {      if (accept) begin}
       "      have_sp <= 1'b1;\n      if (accept) begin"
-      234
+      244
       {        have_sp        <= 1'b1;}
       {}
     }
