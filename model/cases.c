@@ -773,6 +773,41 @@ static void build_column_order(struct builder *builder)
   }
 }
 
+// Each unit's left half in 8x4 CUs split vertically into two 4x4 SPs, and
+// its right half in 16x4 CUs, unsplit in the top quadrant and 16x8 CUs
+// split horizontally into two 16x4 SPs in the bottom one, each quadrant in
+// raster order and the quadrants in coding-tree order. The first 16x4 SP of
+// each right quadrant follows the 4x4 SP at the bottom right of the left
+// quadrant, which is not its neighbour, and in the top quadrant it reads
+// its above lines from the template memories. The units are in picture row
+// 1 with the above and above-right lines available, and the left unit is
+// available from the second on.
+static void build_top_row(struct builder *builder)
+{
+  builder->picture_width = 4;
+  builder->zero_percent = 10;
+  builder->extreme_percent = 0;
+  for (int ux = 0; ux < 4; ux++) {
+    put_unit_flags(builder, ux, 1, ux > 0, 1, ux > 0, ux < 3);
+    for (int q = 0; q < 4; q++) {
+      int qx = 32 * (q % 2);
+      int qy = 32 * (q / 2);
+      int w = qx ? 16 : 8;
+      int h = (qx && qy) ? 8 : 4;
+      int isp = qx ? (qy ? ISP_HORIZONTAL : ISP_NONE) : ISP_VERTICAL;
+      for (int y = 0; y < 32; y += h) {
+        for (int x = 0; x < 32; x += w) {
+          struct cu_header header = make_cu(qx + x, qy + y, w, h, isp);
+          random_modes(&builder->rng, header.mode, 0);
+          random_types(&builder->rng, &header);
+          header.last = q == 3 && y + h == 32 && x + w == 32;
+          put_cu(builder, &header, STYLE_MIXED);
+        }
+      }
+    }
+  }
+}
+
 static void put_dropped_cu(struct builder *builder, struct cu_header header)
 {
   random_types(&builder->rng, &header);
@@ -978,7 +1013,12 @@ static const struct case_def cases[] = {
   { "column_order", 0xF101, 0, build_column_order,
     "Units (0,1) (1,1) (2,1) of a 3-unit-wide picture, the top half of each in 4x16 CUs in "
     "coding-tree order, alternately unsplit and split into four 4x4 SPs, the above line "
-    "available and the left unit available for the second and third" }
+    "available and the left unit available for the second and third" },
+  { "top_row", 0xF201, 0, build_top_row,
+    "Units (0,1) to (3,1) of a 4-unit-wide picture, the left half of each in 8x4 CUs split "
+    "vertically, the right half in unsplit 16x4 CUs on top and 16x8 CUs split horizontally "
+    "below, each quadrant in raster order, the above lines available and the left unit "
+    "available from the second on" }
 };
 
 const int case_count = (int)(sizeof cases / sizeof cases[0]);

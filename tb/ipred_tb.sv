@@ -557,7 +557,9 @@ module ipred_tb;
   endtask
 
   // The 4x16 SPs, then 16x4 and 4x16 SPs after 4x4 SPs in coding-tree
-  // order, which must also meet the loop bound
+  // order, which must also meet the loop bound: at the unit's left edge,
+  // in the left column, and in the unit's top row after a 4x4 SP that is
+  // not their neighbour
   task automatic test_vertical();
     test_throughput("vertical", "vertical_unit_cycles");
 
@@ -568,6 +570,10 @@ module ipred_tb;
     odd_delay();
     pulse_core_reset("between cases");
     run_case("column_order", "fast");
+
+    odd_delay();
+    pulse_core_reset("between cases");
+    run_case("top_row", "fast");
   endtask
 
   // ==========================================================================
