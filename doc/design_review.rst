@@ -22,14 +22,17 @@ No.   Failing case                                 Severity  Fix or reason for n
 R1    Template engine at 3 LANES and transform     High      Template engine at 24 filter lanes at 4     Bench run ``test=workload``; cycle runs at
       at 4 LANES multipliers miss                            LANES and 40 at 8 and 12 (run R43, for      LANES 4, 8 and 12 (``make lanes_cycles``);
       4 (28 + 64 / LANES) for LANES below 7                  the loop after a 4x4 SP), transform at      the vertical run at the three lane counts
-                                                             max(32, 4 LANES) multipliers a stage        (``make loop_lanes``)
+                                                             max(32, 4 LANES) multipliers a stage; the   (``make loop_lanes``)
+                                                             loader takes the next SP in the copy
+                                                             cycle (run R44, for the loop after a 4x4
+                                                             SP in the unit's top row)
 R2    A 32x4 SP's 72-sample template predicted     High      Planned: template samples predicted as      RTL loop assertion in the random runs; it
       after the last row overruns the 28-cycle               soon as their references exist. Built in    fires, listed as open. The edges run
       loop                                                   part (R21, R27): prediction waits for no    passes it from R38 on, the malformed and
                                                              previous SP, and jobs that read late        reset_both runs from R27 on, and the
                                                              distance-3 entries run again in a second    ``test=shapes`` run (32x8 split in two,
-                                                             pass. 20 SPs over 64 samples still take up  32x32 split vertically, unsplit 16x16 and
-                                                             to 40 cycles on R38's RTL, most of them     32x32) from R21 on. Runs R09, R13, R16,
+                                                             pass. 18 SPs over 64 samples still take up  32x32 split vertically, unsplit 16x16 and
+                                                             to 39 cycles on R44's RTL, most of them     32x32) from R21 on. Runs R09, R13, R16,
                                                              large SPs after small ones. R09, R13 and    R21 and R27 record the attempts, and R38
                                                              R16 were not landed. They cut the SPs over  the loop by SP shape
                                                              the bound from 51 to 34 and 32, and with

@@ -280,7 +280,7 @@ of the next SP's first samples. It is bounded at 28 cycles from one SP's
 last sample group leaving the adder to the next SP's first group leaving
 it, across CU boundaries too. A 16x16 CU split into four 16x4 SPs then
 takes at most 4 (28 + 64 / LANES) cycles, 144 at eight lanes. On the RTL
-of run R43, ``make lanes_cycles`` gives 145, 130 and 130 cycles a CU at 4,
+of run R44, ``make lanes_cycles`` gives 144, 130 and 130 cycles a CU at 4,
 8 and 12 lanes in the workload run, against 176, 144 and 133 allowed, and
 160, 130 and 130 with the CUs split into 4x16 SPs.
 
@@ -290,15 +290,15 @@ port. With the output ready it is 9 cycles, or 8 for an SP four samples
 wide, which needs one bank word a beat. The output shares its bank read
 port with the write-back and with SPs that finished just before, so a beat
 can wait longer. The latency that ``make port_latency`` measures on the
-RTL of R43 over the workload and vertical runs is given in the following
+RTL of R44 over the workload and vertical runs is given in the following
 table, as least, most frequent and most cycles.
 
 ==========  ==========  ==========  ==========
 SP shape    4 lanes     8 lanes     12 lanes
 ==========  ==========  ==========  ==========
-4x4         8, 8, 9     8, 8, 23    8, 8, 23
-4x16        8, 8, 14    8, 8, 22    8, 8, 23
-16x4        9, 9, 12    9, 9, 14    9, 9, 19
+4x4         8, 8, 28    8, 8, 41    8, 8, 49
+4x16        8, 8, 14    8, 8, 21    8, 8, 25
+16x4        9, 9, 12    9, 9, 44    9, 9, 61
 ==========  ==========  ==========  ==========
 
 Template samples are predicted as soon as their reference samples are in
@@ -335,9 +335,12 @@ dropped jobs in a second pass once no entry is late. It starts ahead of
 that point only when the previous SP's remaining rows take about as long
 as its issue, and otherwise waits for it.
 
-The predictor holds a copy of one SP while the next is loaded, so the
-loader can take an SP while the SP two places before it still waits for
-its residuals. Its bank reads therefore wait until that SP has left the
+The loader takes the next SP in the cycle in which it copies the SP
+before it to the predictor, and the array changes for the new SP no
+earlier than two cycles after that copy, so a template job of the copied
+SP still finds its template. The predictor holds a copy of one SP while
+the next is loaded, so the loader can take an SP while the SP two places
+before it still waits for its residuals. Its bank reads therefore wait until that SP has left the
 adders, because until then the banks do not hold its samples, and only the
 SP just before is captured from the adders. An SP at the unit's left edge
 below the unit's top row reads two pairs of left-column rows a cycle, one
@@ -352,12 +355,14 @@ so the next SP's reads end nearer to its last group. The template engine
 therefore runs five jobs of eight filter lanes a cycle there, against three
 at four lanes.
 
-The loop measured by ``make loop_trace`` on the RTL of run R43 (commit
-``73b217c``) is given in the following table, over the 12 bench runs and
+The loop measured by ``make loop_trace`` on the RTL of run R44 (commit
+``f77cd27``) is given in the following table, over the 12 bench runs and
 the shapes run, as SPs counted, SPs over 28 cycles and worst cycles at
-each lane count. The vertical run holds the ``left_edge`` and
-``column_order`` cases, which put 16x4 and 4x16 SPs after 4x4 SPs in
-coding-tree order. The 16x4 and 4x16 SPs of the throughput goal, and every
+each lane count. The vertical run holds the ``left_edge``,
+``column_order`` and ``top_row`` cases, which put 16x4 and 4x16 SPs after
+4x4 SPs in coding-tree order: at the unit's left edge, in the left
+column, and in the unit's top row after a 4x4 SP that is not their
+neighbour. The 16x4 and 4x16 SPs of the throughput goal, and every
 SP of up to 64 samples, stay within the bound at 4, 8 and 12 lanes.
 Larger SPs miss it (design review, R2, listed as open). A large SP after a
 small one is taken by the loader only once the small SP has gone to the
@@ -366,20 +371,17 @@ predictor, and its reads end after the small SP's last group.
 =============  ===================  ===================  ===================
 SP shape       4 lanes              8 lanes              12 lanes
 =============  ===================  ===================  ===================
-32x4           17, 14, 40           12, 8, 35            13, 8, 35
-16x8           20, 2, 33            13, 2, 31            14, 2, 31
-8x16           6, 2, 31             6, 4, 29             4, 4, 29
-4x32           8, 0, 28             7, 0, 27             5, 2, 29
+32x4           17, 14, 39           13, 8, 34            10, 6, 34
+16x8           19, 2, 32            12, 2, 30            13, 2, 30
+8x16           6, 2, 30             6, 0, 28             4, 0, 28
+4x32           8, 0, 28             7, 0, 27             5, 0, 28
 8x32           2, 0, 24             2, 0, 22             2, 0, 28
-16x4, 4x16     1,479, 0, 28         392, 0, 27           326, 0, 27
-Others         1,763, 0, 25         1,709, 0, 25         1,692, 0, 27
+16x4, 4x16     1,608, 0, 27         459, 0, 26           377, 0, 26
+Others         2,267, 0, 25         2,201, 0, 25         2,184, 0, 26
 =============  ===================  ===================  ===================
 
 ``make loop_lanes`` runs the vertical run at each of the three lane counts
-without going past the RTL's loop assertion. On the RTL before R43 it
-failed at all three: the ``column_order`` case took up to 30, 32 and 30
-cycles at 4, 8 and 12 lanes, and at 8 lanes the ``left_edge`` case took
-29.
+without going past the RTL's loop assertion.
 
 Loops are counted for SPs whose first group waited neither for residuals
 nor for left-column room. No 16x16 SP is counted, because each one waits
