@@ -214,19 +214,28 @@ failed``; every other check passed, and each fault run failed as it must.
   SLVT of 179,305 cells.
 
 Outside the run, CI on a clean clone of commit ``94018ea`` with an empty
-home folder passed 11 of 11 steps in 21 minutes 52 seconds.
+home folder passed 11 of 11 steps in 21 minutes 52 seconds, and on commit
+``b9a3382``, which holds the sign-off record and pending items that CI
+reads, 11 of 11 in 22 minutes 51 seconds.
 
 5 Not done
 ==========
 
-The filled-track setup miss at SS (-4.5 ps) stays open. By reading the
-bus ECO stage, its last bus round repairs setup on the parasitics with
-the bus and then routes the changed nets again, and the hold repair and
-the swap of SLVT cells back to LVT that follow it judge the plain
-extraction, so nothing times the bus after the last round; a third round,
-or the swap before the last round, is the next change to try. It needs a
-new layout run from the bus ECO stage and a sign-off run after it, which
-did not fit in this run's session. The loop bound for SPs over 64 samples
-still holds bench and coverage open, the overflow at global route stays
-open at 502 tracks, and the orientation step still fails on the global
-placement, which CI does not read.
+The filled-track setup miss at SS (-4.5 ps) stays open. In R44's bus ECO
+stage the second bus round's repair stopped about 12 ps short of its
+10 ps aim, declining further steps at the hook's area price. A trial on
+R44's database, T44a, ran the bus ECO stage again with that price doubled,
+40 instead of 20, and was not landed. Its bus rounds ended with no
+endpoint under their aim; the stage added 7,121 cells against 2,760,
+routed 24,305 nets again after the first round, and ended with no router
+violation, +5.4 ps of setup and +16.2 ps of hold on the router's
+extraction without the bus, and 23.8% SLVT. The filled-track check on its
+DEF gave +6.9 ps of setup at SS with the tracks filled, against -4.5 ps
+on R44's, and +13.5 ps of hold at FF, so the repair's price is what left
+the miss. The check's runs with the tracks open and the sign-off were not
+run on T44a. The change, the price at 40 in the bus
+rounds' repair, needs a new layout run from the bus ECO stage and a
+sign-off run after it, which did not fit in this run's session. The loop
+bound for SPs over 64 samples still holds bench and coverage open, the
+overflow at global route stays open at 502 tracks, and the orientation
+step still fails on the global placement, which CI does not read.
