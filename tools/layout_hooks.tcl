@@ -51,12 +51,14 @@ proc extract_with_bus {rc_rules} {
 }
 
 # Setup repair by sizing and buffering alone, each cell keeping its threshold.
-# The repair weighs each step's area against the slack that it gains, and
-# with the bus drawn in it declined the steps that R40's predictor paths
-# needed, with more than half the core free (RSZ-9933), and left -25.8 ps.
-# A period is therefore priced at 20 times its share of the area here,
-# which took the same database to +1.6 ps.
-proc repair_setup_kept_vt {setup_margin} {
-  set_opt_config -area_per_period 20
+# The repair weighs each step's area against the slack that it gains, a
+# period priced at area_per_period times its share of the area. At the
+# default price it declined the steps that R40's predictor paths needed
+# with the bus drawn in, with more than half the core free (RSZ-9933), and
+# left -25.8 ps; 20 took the same database to +1.6 ps, and on R44's
+# database the second bus round stopped about 12 ps short of its aim at 20.
+# The bus rounds give the price (flow/settings/routing.tcl).
+proc repair_setup_kept_vt {setup_margin {area_per_period 20}} {
+  set_opt_config -area_per_period $area_per_period
   repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
 }
