@@ -67,3 +67,12 @@ set eco_setup_margin   5
 set eco_hold_margin    15
 set bus_setup_margin   10
 set bus_rounds         2
+
+# The bus rounds' setup repair weighs each step's area against its gain,
+# a period priced at this many times its share of the area. At 20 the
+# second bus round of R44 stopped about 12 ps short of its aim and left
+# -4.5 ps at SS with the tracks filled; 40 took the same database to
+# +6.9 ps (trial T44a). A round whose repair still ends under its aim
+# repairs again at twice the price, up to the highest price here.
+set bus_repair_price     40
+set bus_repair_price_max 160
