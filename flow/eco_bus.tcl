@@ -60,19 +60,10 @@ for {set round 1} {$round <= $bus_rounds} {incr round} {
   puts "bus_setup_round_$round [format %.1f [worst_slack -max]]"
 
   # The repair stops where a further step costs more area than the price
-  # allows, which can leave the round under its aim; it then repairs again
-  # at twice the price, so that no path is left under the aim for area
+  # allows; the slack that it reached is logged for the run record
   global_route -start_incremental
-  set price $bus_repair_price
-  repair_setup_kept_vt $bus_setup_margin $price
-  set repaired [worst_slack -max]
-  while {$repaired < $bus_setup_margin && 2 * $price <= $bus_repair_price_max} {
-    puts "bus_round_${round}_short [format %.1f $repaired] at price $price"
-    set price [expr {2 * $price}]
-    repair_setup_kept_vt $bus_setup_margin $price
-    set repaired [worst_slack -max]
-  }
-  puts "bus_repaired_round_$round [format %.1f $repaired] at price $price"
+  repair_setup_kept_vt $bus_setup_margin $bus_repair_price
+  puts "bus_repaired_round_$round [format %.1f [worst_slack -max]]"
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7

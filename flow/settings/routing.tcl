@@ -72,7 +72,7 @@ set bus_rounds         2
 # a period priced at this many times its share of the area. At 20 the
 # second bus round of R44 stopped about 12 ps short of its aim and left
 # -4.5 ps at SS with the tracks filled; 40 took the same database to
-# +6.9 ps (trial T44a). A round whose repair still ends under its aim
-# repairs again at twice the price, up to the highest price here.
-set bus_repair_price     40
-set bus_repair_price_max 160
+# +6.9 ps (trial T44a). On that database a first round that ended at
+# +2.5 ps with the bus at 40 gained 1.7 ps more at 80 by sizing alone, and
+# the repair takes no price over 100 (run R45, first attempt).
+set bus_repair_price   40
