@@ -225,8 +225,9 @@ The filled-track setup miss at SS (-4.5 ps) stays open. In R44's bus ECO
 stage the second bus round's repair stopped about 12 ps short of its
 10 ps aim, declining further steps at the hook's area price. A trial on
 R44's database, T44a, ran the bus ECO stage again with that price doubled,
-40 instead of 20, and was not landed. Its bus rounds ended with no
-endpoint under their aim; the stage added 7,121 cells against 2,760,
+40 instead of 20, and was not landed. Its bus rounds' repairs ended
+above zero with the bus but under their 10 ps aim (+2.5 and +4.2 ps, as
+R45, which repeats the stage, logs them); the stage added 7,121 cells against 2,760,
 routed 24,305 nets again after the first round, and ended with no router
 violation, +5.4 ps of setup and +16.2 ps of hold on the router's
 extraction without the bus, and 23.8% SLVT. The filled-track check on its

@@ -100,6 +100,9 @@ R43    1e5fd39    Synthesis, max      145,626   n/a       n/a       n/a       n/
 R44    94018ea    Synthesis, max      146,076   n/a       n/a       n/a       n/a       not run    25,686
                   Global route                  +12.4     0.00      +10.0     502       n/a        29,868
                   ECO, bus last                 +12.3     0.00      +16.4               0          n/a
+R45    a2fa9f4    Synthesis, max      146,076   n/a       n/a       n/a       n/a       not run    25,686
+                  Global route                  +12.4     0.00      +10.0     502       n/a        29,868
+                  ECO, bus last                 +5.4      0.00      +16.2               0          n/a
 R33    see R33    Global route, 0.9   n/a       +10.1     n/a       +10.0     1,711     n/a        n/a
                   Global route, 1.1             +0.7      n/a       +10.0     1,429     n/a        n/a
 =====  =========  ==================  ========  ========  ========  ========  ========  =========  ========
@@ -154,7 +157,9 @@ for the sub-partition loop at 4, 8 and 12 lanes, in an outline derived
 again for it, and its record also gives the loop traces at the three lane
 counts. R44 is ``make signoff`` from a clean checkout of the RTL mended
 for the loop of a 16x4 SP in the unit's top row after a 4x4 SP, in R43's
-outline. R04 (the throughput at 4, 8 and 12 lanes), R09, R13, R16, R21
+outline. R45 is ``make signoff`` from a clean checkout with the bus
+rounds' setup repair at an area price of 40 instead of 20, and repeated
+R44's netlist and layout up to the bus ECO stage. R04 (the throughput at 4, 8 and 12 lanes), R09, R13, R16, R21
 and R27 (the
 attempts at the loop bound) and R20 (the tests for the surviving mutants)
 are simulation runs with records of their own, and R32 (the loop bound
